@@ -1,0 +1,202 @@
+=======================
+Upmixer interface
+=======================
+
+This is what the block shows at its ports: the pins, the messages on the two
+streams, the configuration registers and the outcome wherever two requests
+meet. It is written to verify from.
+
+Ports
+=====
+
+================================  ====  =====  ==========================================
+Port                              Dir   Width  Function
+================================  ====  =====  ==========================================
+``clk``                           in    1      core clock, 1.125 GHz
+``rst_n``                         in    1      reset, active low, asynchronous
+``ref_tick``                      in    1      hop tick from the 27 MHz station reference, asynchronous
+``fs_in_valid``                   in    1      input stream beat valid
+``fs_in_ready``                   out   1      input stream beat accepted
+``fs_in_last``                    in    1      last beat of a message
+``fs_in_data``                    in    128    input beat
+``fs_out_valid``                  out   1      output stream beat valid
+``fs_out_ready``                  in    1      output stream beat accepted
+``fs_out_last``                   out   1      last beat of a message
+``fs_out_data``                   out   128    output beat
+``job_cmd_valid``                 in    1      job command valid
+``job_cmd_ready``                 out   1      job command accepted
+``job_cmd_pair``                  in    8      pair number
+``job_done_valid``                out   1      completion report valid
+``job_done_ready``                in    1      completion report accepted
+``job_done_pair``                 out   8      pair number
+``job_done_status``               out   2      bit 0 message error, bit 1 repeated command
+``job_done_stamp``                out   32     hop count 31:16, cycles since the last tick / 64 in 15:0
+``scan_en``                       in    1      scan shift enable
+``scan_in``                       in    16     scan chain inputs
+``scan_out``                      out   16     scan chain outputs
+================================  ====  =====  ==========================================
+
+A beat moves on a stream, and a command or report on job control, in a cycle
+where valid and ready are both high at the rising edge of ``clk``. Valid must
+not depend on ready, and data must hold while valid is high and ready low.
+
+Messages on ``fs_in``
+=====================
+
+Every message starts with a header beat whose bits 127:124 give its type, and
+ends with the beat that has ``fs_in_last`` high.
+
+======  ==================  ==========================================================
+Type    Message             Header fields
+======  ==================  ==========================================================
+1       job                 pair in 7:0
+2       configuration write first word address in 15:0, word count in 31:16
+3       configuration read  first word address in 15:0, word count in 31:16
+======  ==================  ==========================================================
+
+Job message
+-----------
+
+641 beats: the header, 256 frame beats, 128 context beats and 256 tail beats.
+
+==============  ===========  ========================================================
+Beats           Section      Contents of beat ``i`` of the section
+==============  ===========  ========================================================
+1 to 256        frame        samples ``2i`` and ``2i+1``: left ``2i`` in 23:0, right
+                             ``2i`` in 47:24, left ``2i+1`` in 87:64, right ``2i+1`` in 111:88
+257 to 384      context      context words of bins ``2i`` (63:0) and ``2i+1`` (127:64)
+385 to 640      tail         tail word ``i`` (values ``5i`` to ``5i+4``, 24 bits each)
+==============  ===========  ========================================================
+
+Samples are 24-bit signed; the other bits of a beat are ignored. The context
+word of a bin holds its hop-smoothed statistics: left power in 15:0, right
+power in 31:16, cross-power real part in 47:32 and imaginary part in 63:48
+(formats in the specification, section Number formats). The tail value order
+is given in the specification, section Overlap-add.
+
+The ingest accepts frame beats at one every two cycles, since it writes one
+windowed point a cycle.
+
+Configuration write
+-------------------
+
+The header is followed by one beat for each word, the word in bits 31:0. Word
+addresses are in the register map below. A write to a read-only or reserved
+address is dropped.
+
+Configuration read
+------------------
+
+The header is the only beat. The block answers on ``fs_out`` with a header
+beat of type 3 (the same address and count) followed by one beat for each word,
+the word in bits 31:0 and the other bits zero.
+
+Messages on ``fs_out``
+======================
+
+=======  ==============================  ======================================
+Type     Message                         Beats
+=======  ==============================  ======================================
+1        job result, pair in 7:0         header, 128 context, 256 audio, 256 tail
+3        configuration read answer       header, one beat a word
+=======  ==============================  ======================================
+
+The context beats of a result carry the new context words in the input
+layout. Audio beat ``i`` carries values ``5i`` to ``5i+4`` of the value order
+(left and right of samples 0 to 255, then left and right surround, then
+center), value ``v`` of the beat in bits ``24v+23:24v``. The tail beats carry
+the new tail words in the input layout, so the frame store returns them
+unchanged with the next hop of the pair.
+
+Job control
+===========
+
+The scheduler commands a job with ``job_cmd``, then the DMA sends that pair's
+job message on ``fs_in``. After the last beat of the job's result message has
+been accepted on ``fs_out``, the block reports the job on ``job_done``. Reports
+come in the order of completion, which is the order of the job messages.
+
+=================================  ==========================================
+Case                               Outcome
+=================================  ==========================================
+command for a pair with no job     accepted, pair marked commanded
+pending
+command for a pair already         accepted, the job's report carries status
+commanded and not yet reported     bit 1, and one report follows
+job message for a commanded pair   the job runs, then one report
+job message for a pair not         consumed to its last beat, no job, no
+commanded                          result, the error counter counts it
+job message cut short or too long  the job runs on what arrived (the rest of
+                                   its memories keep older data), its result
+                                   is sent in full, its report has status bit 0
+message of an unknown type         consumed to its last beat, counted
+=================================  ==========================================
+
+The frame store and scheduler must treat a report with status bit 0 as a
+failed hop: the result's context and tail are not stored, and the pair keeps
+its previous context.
+
+The block keeps up to two reports that ``job_done_ready`` has not taken. A
+third finished job holds its last result beat until a report leaves.
+
+Ordering of requests
+====================
+
+Ordering follows ``fs_in`` alone.
+
+* A configuration write or read waits at its header until every job whose
+  header came before it has sent its last result beat. Jobs behind it wait for
+  it. A job therefore never sees a mix of settings.
+* A configuration read answer is never interleaved with a job result.
+* Jobs run one at a time in message order. The next job's message is accepted
+  while the current job runs, one section at a time as its memory is handed
+  over (see the specification, section Engine schedule).
+* A cut-off configuration write leaves the words before the cut written and the
+  rest unchanged, and counts an error. A write with extra beats writes the
+  counted words and counts an error.
+* A command on ``job_cmd`` is never held back by ``fs_in`` or ``fs_out``.
+  ``job_cmd_ready`` is low only in reset.
+
+Reset
+=====
+
+``rst_n`` is asynchronous at the pin and synchronized inside. The block enters
+reset 4 cycles after ``rst_n`` falls and leaves it 4 cycles after ``rst_n``
+rises. The minimum low time of ``rst_n`` is 8 cycles of ``clk``. While the
+internal reset is asserted, ``fs_in_ready``, ``job_cmd_ready``,
+``fs_out_valid`` and ``job_done_valid`` are low.
+
+A reset cancels every commanded job, every open message in both directions and
+every pending report. It clears the configuration registers to their reset
+values and the error counter to zero. It leaves the window memory and the other
+memories as they were. The first cycle after the internal reset releases is a
+normal cycle in which a beat, a command or a report may move.
+
+Configuration registers
+=======================
+
+Word addresses. Reset values are given; every register reads back what was
+written, in the bits named.
+
+===========  ======================  ============  ===================================
+Address      Register                Reset         Bits
+===========  ======================  ============  ===================================
+0x000-0x0FF  window                  (memory)      coefficient ``2i`` in 15:0, ``2i+1`` in 31:16
+0x100        capability (read only)  see bits      revision 3:0 (0xA or 0xB), lanes 7:4, version 15:8 = 1
+0x101        error counter (RO)      0             15:0, saturating
+0x102        hop shift ``a``         2             3:0
+0x103        cross-bin shift ``b``   2             2:0
+0x104        decorrelation seeds     0xA75B1135    left add 7:0, left mul 15:8, right add 23:16, right mul 31:24
+0x105        transient ratio         0             revision B; reads 0 in revision A
+0x106        fast-attack shift       0             revision B; reads 0 in revision A
+0x107        surround floor          0             revision B; reads 0 in revision A
+0x120-0x13F  pan curve, index 0-31   formula       ``pc`` 9:0, ``pl`` 19:10, ``pr`` 29:20
+0x140-0x14F  coherence curve 0-15    formula       ``cf`` 9:0, ``cs`` 19:10
+===========  ======================  ============  ===================================
+
+Reset values of the curves: ``pl[i] = min(1023, 64 i)``,
+``pr[i] = min(1023, 64 (31 - i))``, ``pc[i] = max(0, 1023 - 128 |i - 16|)``,
+``cf[c] = 1023 - 48 c``, ``cs[c] = 48 c``.
+
+Other addresses read as zero and ignore writes. The window memory has no reset
+value: it must be written after power-up before the first job.
