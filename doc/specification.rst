@@ -513,3 +513,24 @@ unit drives ``hop_shift[3:0]``, ``bin_shift[2:0]``, ``seeds[31:0]``,
 ``coherence_curve[319:0]`` (20 bits an index), ``transient_ratio[31:0]``,
 ``attack_shift[3:0]`` and ``surround_floor[9:0]``. The ingest pulses
 ``message_error`` for each message that the error counter counts.
+
+Memories
+========
+
+=============================  ======================  =====  =================================
+Instance                       Kit cell                Count  Contents
+=============================  ======================  =====  =================================
+``u_fft.u_ws0`` to ``u_ws3``   ``fakeregfile_128x64``  4      set 0 of the engine
+``u_fft.u_ss0`` to ``u_ss3``   ``fakeregfile_128x64``  4      set 1 of the engine
+``u_ingest.u_frame0``, ``1``   ``fakeram_256x64``      2      windowed frame, points 0-255 and 256-511
+``u_ingest.u_context``         ``fakeram_256x64``      1      incoming context words of the next job
+``u_stats.u_bins``             ``fakeram_256x64``      1      bin statistics words
+``u_ola.u_tail``               ``fakeram_256x128``     1      tail words
+``u_ingest.u_window``          ``fakeram7_256x32``     1      window coefficients
+=============================  ======================  =====  =================================
+
+Each wrapper instance holds the macro as ``u_macro``. The project's own
+simulation models of the four macros follow their LEF pins. A single-port
+model reads the old word when it writes (the read data of a write cycle is the
+word before the write) and a two-port model returns the old word when a read
+and a write of one address meet in a cycle. The schedule relies on neither.
