@@ -1,0 +1,165 @@
+=======================
+Design review
+=======================
+
+The architecture was reviewed against the requirements before design work
+started, by reviewers who worked concrete cases through it, and again later by
+a second reading of the plan. Each finding below gives the failing case, its
+severity, what the design does about it and the test or run that covers it.
+Findings R1 to R12 come from the first review and S1 to S6 from the second.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The single-port bin statistics memory was written by the statistics
+       pass while the first steering pass read it, two accesses a cycle.
+     - serious
+     - The memory is written only in pass 1 and read only in pass 2. Pass 1
+       steers from the statistics pipeline.
+     - Schedule model access check; single-port access assertions in the
+       units; bench ``workload`` figure ``pair_hop_cycles``.
+   * - R2
+     - Centre-out steering against a natural-order drain stalled the next
+       transform and scrambled the audio order.
+     - serious
+     - Both passes visit bins in increasing order and write into a set that
+       the running transform does not use. Audio leaves in natural order.
+     - Bench comparison of every output beat in order against the model.
+   * - R3
+     - The cycle budget undercounted stage turnarounds and pass latency.
+     - serious
+     - The schedule model counts every stage gap from the real pipeline depth
+       of each unit, for one and two lanes.
+     - Schedule model; bench ``workload`` on RTL.
+   * - R4
+     - 16-bit linear statistics lose quiet programme and give 0/0 in
+       coherence and panning.
+     - serious
+     - Statistics are floating point with their own exponents, smoothing runs
+       on 64-bit fixed point, and steering works on logarithms with defined
+       results for zero powers.
+     - Model against a floating-point reference over 70 dB; bench
+       ``levels`` (silence, full scale, -70 dB).
+   * - R5
+     - A decorrelation phase at bin 0 or 256 moves surround bass between
+       channels in the packed transform.
+     - minor
+     - The phase is 0 at bins 0 and 256.
+     - Bench ``tones`` (DC and Nyquist tones, two seed settings).
+   * - R6
+     - A configuration write between job messages, with the next job already
+       commanded, deadlocked on the in-order link.
+     - serious
+     - Ordering follows ``fs_in`` alone. A write waits only for jobs whose
+       header came before it.
+     - Bench ``config`` (curve write between jobs, read during streaming).
+   * - R7
+     - A reset in traffic left open messages and jobs that were never
+       reported, and the plan claimed asynchronous assertion.
+     - serious
+     - A reset cancels jobs and messages, the partners recover as the
+       integration notes say, and the reset asserts a fixed 4 cycles after
+       ``rst_n`` falls.
+     - Bench ``reset`` (minimum length, mid-job, mid-beat, report held,
+       access in the first cycle after).
+   * - R8
+     - A synchronous reset can't pass a closed clock gate, so gated registers
+       keep random start values.
+     - serious
+     - The clock-gate wrapper ORs the internal reset into its enable, and the
+       minimum reset length counts the latch.
+     - Sign-off gate simulation from random starts; the four-state reset
+       simulation.
+   * - R9
+     - Error reports could neither wait nor be dropped, reports came for jobs
+       never commanded, and a cut-off window write left mixed coefficients.
+     - serious
+     - Reports are for commanded jobs only and may wait. Other errors are
+       counted in a saturating register. A cut-off write leaves its target
+       partly written and is counted.
+     - Bench ``errors``.
+   * - R10
+     - Revision B's constants reset to zero, and a ratio of 0 flagged every
+       bin.
+     - minor
+     - A ratio of 0 turns the detector off.
+     - Revision B bench on revision A's workload with the constants
+       unwritten.
+   * - R11
+     - The east half of the first floorplan left 2 um for the statistics and
+       steering channel.
+     - serious
+     - Width budget of the plan, with the context and bin memories under the
+       spectrum-store columns.
+     - Floorplan script and the floorplan check; placement congestion in the
+       run records.
+   * - R12
+     - An early macro clock of 60 ps at SS is about 35 ps at FF, which misses
+       the macros' 50 ps hold with an SLVT launch.
+     - minor
+     - The macro clock offset is set at FF, at least 45 ps.
+     - Hold at FF in every mode after routing; hold buffer count in the run
+       records.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A shared exponent stores a channel 50 dB below the other as zero, so
+       revision B would flag a transient in every hop.
+     - serious
+     - Each stored statistic has its own exponent.
+     - Model test with a steady 50 dB difference; bench ``levels``.
+   * - S2
+     - The packed forward transform overflowed 32 bits on a clipped
+       full-scale stereo square wave.
+     - serious
+     - Windowing scales by 2^-19, so a transform word stays below 2^29.5.
+     - Model bound assertion on that pattern; bench ``levels``.
+   * - S3
+     - A job run again after a reset between its last result beat and its
+       report used the context that it had already updated.
+     - serious
+     - The DMA stores a result's context only after the report is accepted,
+       and sends the previous context for a job run again.
+     - Integration notes; bench ``reset`` with a report held.
+   * - S4
+     - The outcome of a cut-off job was undefined, and either reading hung
+       the scheduler or mixed old tail into the result.
+     - serious
+     - Every commanded job gets one report. A cut-off job runs, sends a full
+       result and reports status bit 0, and the DMA drops the result.
+     - Bench ``errors``.
+   * - S5
+     - Shifting carry-save feedback words separately loses the wrap and
+       gives grossly wrong values.
+     - serious
+     - Not applicable: the cross-bin loop holds its value in plain two's
+       complement and resolves it every cycle.
+     - Model and RTL compared bit-exactly on every bench case.
+   * - S6
+     - The plan's bank map gave read conflicts in the first stages of I2
+       and I3 when they were filled in place.
+     - serious
+     - Passes write into the other register-file set, and the bank map is
+       checked for every access of the schedule.
+     - Schedule model access check; bank assertion in the engine.
