@@ -1,0 +1,30 @@
+// Internal reset, four cycles behind rst_n in both directions
+module umx_reset #(
+    parameter int BRANCHES = 1
+) (
+    input  logic                clk,
+    input  logic                rst_n,
+    output logic [BRANCHES-1:0] reset
+);
+
+logic synchronized_n;
+logic trunk;
+
+// The synchronizer has no reset of its own, since it makes it.
+umx_sync u_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .data_in  (rst_n),
+    .data_out (synchronized_n)
+);
+
+// Reset tree
+always_ff @(posedge clk) begin
+    trunk <= ~synchronized_n;
+end
+
+always_ff @(posedge clk) begin
+    reset <= {BRANCHES{trunk}};
+end
+
+endmodule
