@@ -4,11 +4,11 @@ module umx_reset #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    output logic                port_reset,
     output logic [BRANCHES-1:0] reset
 );
 
 logic synchronized_n;
-logic trunk;
 
 // The synchronizer has no reset of its own, since it makes it.
 umx_sync u_sync (
@@ -19,12 +19,14 @@ umx_sync u_sync (
 );
 
 // Reset tree
+// Flops that drive a handshake pin take port_reset, one cycle ahead of the
+// branches, so the pin changes in the same cycle as the internal reset.
 always_ff @(posedge clk) begin
-    trunk <= ~synchronized_n;
+    port_reset <= ~synchronized_n;
 end
 
 always_ff @(posedge clk) begin
-    reset <= {BRANCHES{trunk}};
+    reset <= {BRANCHES{port_reset}};
 end
 
 endmodule
