@@ -1,0 +1,28 @@
+// Simulation model of the fakeregfile_128x64 two-port register file
+module fakeregfile_128x64 (
+    output reg  [63:0] rdata_out,
+    input  wire [6:0]  raddr_in,
+    input  wire        ren_in,
+    input  wire        rclk,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in,
+    input  wire [6:0]  waddr_in,
+    input  wire        wen_in,
+    input  wire        wclk
+);
+
+reg [63:0] memory [0:127];
+
+// A read that meets a write of the same address in one cycle returns the old word.
+always @(posedge rclk) begin
+    if (ren_in)
+        rdata_out <= memory[raddr_in];
+end
+
+// Masked write
+always @(posedge wclk) begin
+    if (wen_in)
+        memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+end
+
+endmodule
