@@ -130,8 +130,9 @@ end
 assign report_status = {repeated[report_pair], queue_error[queue_head]};
 
 // Header check
-// A command still in capture counts, since a header can reach the ingest in
-// the cycle after its command was taken.
+// The answer is registered, since the ingest samples it two cycles after
+// header_pair settles. A command still in capture counts, because a header
+// can reach the ingest in the cycle after its command was taken.
 logic running;
 logic listed;
 
@@ -141,8 +142,14 @@ always_comb begin
         running = running | (queue_valid[i] & queue_pair[i] == header_pair);
 end
 
-assign listed           = commanded[header_pair] | (command & command_pair == header_pair);
-assign header_commanded = listed & ~running;
+assign listed = commanded[header_pair] | (command & command_pair == header_pair);
+
+always_ff @(posedge clk) begin
+    if (reset)
+        header_commanded <= 1'b0;
+    else
+        header_commanded <= listed & ~running;
+end
 
 // Reference tick
 logic        tick_synchronized;

@@ -117,6 +117,7 @@ logic [7:0]   window_address;
 logic [31:0]  window_data;
 logic [31:0]  window_read_data;
 logic         message_error;
+logic         config_busy;
 
 umx_ingest u_ingest (
     .clk              (clk),
@@ -159,7 +160,8 @@ umx_ingest u_ingest (
     .window_address   (window_address),
     .window_data      (window_data),
     .window_read_data (window_read_data),
-    .message_error    (message_error)
+    .message_error    (message_error),
+    .config_busy      (config_busy)
 );
 
 // Engine
@@ -187,7 +189,7 @@ logic         report_space;
 logic [5:0]   out_space;
 logic         engine_beat_valid;
 logic         engine_beat_last;
-logic         engine_beat_job;
+logic [7:0]   engine_beat_pair;
 logic [127:0] engine_beat_data;
 
 umx_fft #(
@@ -233,7 +235,7 @@ umx_fft #(
     .out_space        (out_space),
     .beat_valid       (engine_beat_valid),
     .beat_last        (engine_beat_last),
-    .beat_job         (engine_beat_job),
+    .beat_job         (engine_beat_pair),
     .beat_data        (engine_beat_data)
 );
 
@@ -331,10 +333,6 @@ logic         config_beat_valid;
 logic         config_beat_last;
 logic         config_beat_job;
 logic [127:0] config_beat_data;
-logic         config_busy;
-logic [31:0]  transient_ratio;
-logic [3:0]   attack_shift;
-logic [9:0]   surround_floor;
 
 umx_config #(
     .LANES (LANES)
@@ -363,9 +361,9 @@ umx_config #(
     .seeds            (seeds),
     .pan_curve        (pan_curve),
     .coherence_curve  (coherence_curve),
-    .transient_ratio  (transient_ratio),
-    .attack_shift     (attack_shift),
-    .surround_floor   (surround_floor)
+    .transient_ratio  (),
+    .attack_shift     (),
+    .surround_floor   ()
 );
 
 // Output beat bus
@@ -378,7 +376,7 @@ logic [127:0] beat_data;
 
 assign beat_valid = engine_beat_valid | context_beat_valid | ola_beat_valid | config_beat_valid;
 assign beat_last  = engine_beat_last | ola_beat_last | config_beat_last;
-assign beat_job   = engine_beat_job | ola_beat_job | config_beat_job;
+assign beat_job   = ola_beat_job | config_beat_job;
 assign beat_data  = engine_beat_data | context_beat | ola_beat_data | config_beat_data;
 
 // Output link
@@ -436,7 +434,7 @@ always_ff @(posedge clk) begin
     if (!reset[BRANCH_LINK_OUT]) begin
         assert ($onehot0({engine_beat_valid, context_beat_valid, ola_beat_valid, config_beat_valid}))
             else $error("two sources drive the beat bus");
-        assert (engine_beat_valid || (engine_beat_data == '0 && !engine_beat_last && !engine_beat_job))
+        assert (engine_beat_valid || (engine_beat_data == '0 && !engine_beat_last))
             else $error("engine beat not zero while idle");
         assert (context_beat_valid || context_beat == '0)
             else $error("context beat not zero while idle");
