@@ -31,7 +31,7 @@ module umx_stats (
     output logic [63:0]  steer_right
 );
 
-localparam int DEPTH = 11;
+localparam int DEPTH = 9;
 
 // Bin control
 logic [DEPTH:1] stage_valid;
@@ -87,7 +87,7 @@ assign right_imag_sum = 33'(back_real) - 33'(front_real);
 
 logic [63:0] left_stage [1:DEPTH];
 logic [63:0] right_stage [1:DEPTH];
-logic [63:0] context_stage [1:5];
+logic [63:0] context_stage [1:4];
 
 always_ff @(posedge datapath_clock) begin
     left_stage[1]    <= {left_imag_sum[32:1], left_real_sum[32:1]};
@@ -101,7 +101,7 @@ always_ff @(posedge datapath_clock) begin
         left_stage[i]  <= left_stage[i-1];
         right_stage[i] <= right_stage[i-1];
     end
-    for (int i = 2; i <= 5; i++)
+    for (int i = 2; i <= 4; i++)
         context_stage[i] <= context_stage[i-1];
 end
 
@@ -133,7 +133,7 @@ umx_stats_hop #(.MANTISSA(10), .SIGNED(1'b0)) u_hop_left (
     .clk       (datapath_clock),
     .hop_shift (hop_shift),
     .instant   (instant_left),
-    .stored    (context_stage[5][15:0]),
+    .stored    (context_stage[4][15:0]),
     .smoothed  (smoothed_left)
 );
 
@@ -141,7 +141,7 @@ umx_stats_hop #(.MANTISSA(10), .SIGNED(1'b0)) u_hop_right (
     .clk       (datapath_clock),
     .hop_shift (hop_shift),
     .instant   (instant_right),
-    .stored    (context_stage[5][31:16]),
+    .stored    (context_stage[4][31:16]),
     .smoothed  (smoothed_right)
 );
 
@@ -149,7 +149,7 @@ umx_stats_hop #(.MANTISSA(9), .SIGNED(1'b1)) u_hop_real (
     .clk       (datapath_clock),
     .hop_shift (hop_shift),
     .instant   (instant_real),
-    .stored    (context_stage[5][47:32]),
+    .stored    (context_stage[4][47:32]),
     .smoothed  (smoothed_real)
 );
 
@@ -157,7 +157,7 @@ umx_stats_hop #(.MANTISSA(9), .SIGNED(1'b1)) u_hop_imag (
     .clk       (datapath_clock),
     .hop_shift (hop_shift),
     .instant   (instant_imag),
-    .stored    (context_stage[5][63:48]),
+    .stored    (context_stage[4][63:48]),
     .smoothed  (smoothed_imag)
 );
 
@@ -191,7 +191,7 @@ umx_stats_encode #(.MANTISSA(9), .SIGNED(1'b1)) u_context_imag (
 );
 
 always_ff @(posedge datapath_clock) begin
-    if (stage_valid[9] & ~stage_bin[9][0])
+    if (stage_valid[7] & ~stage_bin[7][0])
         context_held <= context_word;
 end
 
@@ -200,7 +200,7 @@ always_ff @(posedge clk) begin
     if (reset)
         context_odd <= 1'b0;
     else
-        context_odd <= stage_valid[8] & ~stage_second[8] & stage_bin[8][0] & ~stage_bin[8][8];
+        context_odd <= stage_valid[6] & ~stage_second[6] & stage_bin[6][0] & ~stage_bin[6][8];
 end
 
 assign context_beat_valid = context_odd;
@@ -215,9 +215,9 @@ logic signed [63:0] binned_right;
 logic signed [63:0] binned_real;
 logic signed [63:0] binned_imag;
 
-assign smoothed_first = stage_bin[7] == 9'd0;
-assign restart        = stage_valid[8] & ~stage_second[8] & (stage_bin[8] == 9'd0);
-assign advance        = stage_valid[8] & ~stage_second[8] & (stage_bin[8] != 9'd0) & ~stage_bin[8][8];
+assign smoothed_first = stage_bin[6] == 9'd0;
+assign restart        = stage_valid[7] & ~stage_second[7] & (stage_bin[7] == 9'd0);
+assign advance        = stage_valid[7] & ~stage_second[7] & (stage_bin[7] != 9'd0) & ~stage_bin[7][8];
 
 umx_stats_recursion u_bins_left (
     .clk            (datapath_clock),
@@ -298,8 +298,8 @@ logic [63:0] memory_data;
 logic        memory_store;
 logic        memory_fetch;
 
-assign memory_store = stage_valid[10] & ~stage_second[10] & ~stage_bin[10][8];
-assign memory_fetch = stage_valid[8] & stage_second[8];
+assign memory_store = stage_valid[8] & ~stage_second[8] & ~stage_bin[8][8];
+assign memory_fetch = stage_valid[6] & stage_second[6];
 
 always_ff @(posedge clk) begin
     if (reset) begin
@@ -313,9 +313,9 @@ end
 
 always_ff @(posedge clk) begin
     if (memory_store)
-        memory_address <= stage_bin[10][7:0];
+        memory_address <= stage_bin[8][7:0];
     else
-        memory_address <= stage_bin[8][8] ? 8'd255 : stage_bin[8][7:0];
+        memory_address <= stage_bin[6][8] ? 8'd255 : stage_bin[6][7:0];
 end
 
 umx_ram256x64 u_bins (

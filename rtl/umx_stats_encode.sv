@@ -1,8 +1,8 @@
-// Fixed-point statistic to stored float, two register stages
+// Fixed-point statistic to stored float in one register stage
 //
-// The first stage takes the magnitude and the second finds the leading one,
-// giving the exponent max(0, bitlen - MANTISSA) and the mantissa bits below it.
-// Powers are never negative, so the unsigned form skips the negation.
+// The magnitude's leading one gives the exponent max(0, bitlen - MANTISSA),
+// and the mantissa is the magnitude shifted down by it. Powers are never
+// negative, so the unsigned form skips the negation.
 module umx_stats_encode #(
     parameter int MANTISSA = 10,
     parameter bit SIGNED   = 1'b0,
@@ -19,16 +19,8 @@ logic [6:0]  length;
 logic [5:0]  exponent;
 logic [63:0] shifted;
 
-// Magnitude
-always_ff @(posedge clk) begin
-    if (SIGNED) begin
-        sign      <= value[63];
-        magnitude <= value[63] ? -value : value;
-    end else begin
-        sign      <= 1'b0;
-        magnitude <= value;
-    end
-end
+assign sign      = SIGNED ? value[63] : 1'b0;
+assign magnitude = sign ? -value : value;
 
 // Leading one
 always_comb begin
@@ -42,7 +34,6 @@ end
 assign exponent = (length > 7'(MANTISSA)) ? 6'(length - 7'(MANTISSA)) : 6'd0;
 assign shifted  = magnitude >> exponent;
 
-// Field
 always_ff @(posedge clk) begin
     if (SIGNED)
         field <= FIELD'({sign, exponent, shifted[MANTISSA-1:0]});

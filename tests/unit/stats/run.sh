@@ -28,7 +28,7 @@ for name in beats steer spectrum; do
         exit 1
     fi
 done
-for setting in beat_latency=10 steer_latency=12 spectrum_latency=18; do
+for setting in beat_latency=8 steer_latency=10 spectrum_latency=16; do
     if "$work/obj/stats_tb" +vectors="$work/vectors" +$setting > "$work/bad_$setting.log" 2>&1; then
         echo "FAIL: a wrong $setting was not caught"
         exit 1

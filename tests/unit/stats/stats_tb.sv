@@ -1,9 +1,9 @@
 // Statistics and steering units against the reference model's vectors
 module stats_tb;
 
-int steer_latency    = 11;
-int spectrum_latency = 19;
-int beat_latency     = 9;
+int steer_latency    = 9;
+int spectrum_latency = 17;
+int beat_latency     = 7;
 localparam int MAX_CYCLES       = 8192;
 localparam int MAX_BINS         = 4096;
 localparam int MAX_JOBS         = 16;
