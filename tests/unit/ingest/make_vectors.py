@@ -125,6 +125,37 @@ def build(rng):
     return scenario
 
 
+def ola_jobs(rng):
+    """Three jobs: one through the whole model, one of random full-range transform
+    results that saturate, and one of small values."""
+    window = model.window_coefficients(model.hann_window_words())
+    frame = [(rng.randrange(-(1 << 22), 1 << 22), rng.randrange(-(1 << 22), 1 << 22))
+             for _ in range(model.POINTS)]
+    context = [0] * model.HALF
+    tail = [rng.getrandbits(120) for _ in range(model.WORDS)]
+    result = model.run_job(model.window(frame, window), context, tail, model.Config(), trace=True)
+    jobs = [(result.trace["y"], tail)]
+
+    for bits in (32, 12):
+        def point():
+            limit = 1 << (bits - 1)
+            return (rng.randrange(-limit, limit), rng.randrange(-limit, limit))
+        positions = tuple([point() for _ in range(model.POINTS)] for _ in range(3))
+        tail = [rng.getrandbits(120) for _ in range(model.WORDS)]
+        jobs.append((positions, tail))
+
+    vectors = []
+    for positions, tail in jobs:
+        audio, new_tail = model.overlap_add(*positions, tail)
+        drains = []
+        for transform, y in enumerate(positions, start=1):
+            for n, early, late in model.drain(y):
+                drains.append((transform, n, model.pack_point(early), model.pack_point(late)))
+        beats = [model.pack_values(audio[5 * i:5 * i + 5]) for i in range(model.WORDS)] + new_tail
+        vectors.append((tail, drains, beats))
+    return vectors
+
+
 def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
@@ -146,6 +177,13 @@ def main():
     write_lines(folder / "counts.hex", [f"{value:08x}" for value in (
         len(scenario.beats), len(scenario.jobs), len(scenario.writes), len(scenario.reads),
         scenario.message_errors, scenario.job_errors, scenario.accepted)])
+
+    jobs = ola_jobs(random.Random(12))
+    write_lines(folder / "ola_tail.hex", [f"{w:032x}" for tail, _, _ in jobs for w in tail])
+    write_lines(folder / "ola_drain.hex", [f"{t:01x}{n:02x}{a:016x}{b:016x}"
+                                           for _, drains, _ in jobs for t, n, a, b in drains])
+    write_lines(folder / "ola_beats.hex", [f"{w:032x}" for _, _, beats in jobs for w in beats])
+    write_lines(folder / "ola_counts.hex", [f"{len(jobs):08x}"])
 
 
 if __name__ == "__main__":

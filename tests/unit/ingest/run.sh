@@ -18,4 +18,12 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 "$work/ingest_obj/ingest_tb" +vectors="$work/ingest_vectors" | tee "$work/ingest.log"
 grep -q "^PASS ingest" "$work/ingest.log" || status=1
 
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module ola_tb -Mdir "$work/ola_obj" -o ola_tb \
+    "$here/ola_tb.sv" "$root/rtl/umx_ola.sv" \
+    "$root/rtl/umx_ram256x128.sv" "$root/rtl/macros/fakeram_256x128.v" \
+    "$root/rtl/umx_clock_gate.sv" "$here/icg_cell.v" > "$work/ola_build.log"
+"$work/ola_obj/ola_tb" +vectors="$work/ingest_vectors" | tee "$work/ola.log"
+grep -q "^PASS ola" "$work/ola.log" || status=1
+
 exit $status
