@@ -1,6 +1,6 @@
 // Transform engine of the upmixer: sequencer, butterfly lanes and eight register-file banks.
 // The banks form two sets of four that swap roles every job. Each lane reads two
-// positions a cycle through a read slot and writes its two results five cycles later
+// positions a cycle through a read slot and writes its two results six cycles later
 // through a write slot, and the bank map keeps every cycle's reads, and every cycle's
 // writes, in different banks. The passes use the read slot of lane 0 and the write slots.
 module umx_fft #(
@@ -245,10 +245,12 @@ end
 logic      return_valid [2];
 logic      operand_valid [2];
 logic      difference_valid [2];
+logic      multiply_valid [2];
 logic      product_valid [2];
 lane_tag_t return_tag [2];
 lane_tag_t operand_tag [2];
 lane_tag_t difference_tag [2];
+lane_tag_t multiply_tag [2];
 lane_tag_t product_tag [2];
 
 always_ff @(posedge clk) begin
@@ -257,6 +259,7 @@ always_ff @(posedge clk) begin
             return_valid[j] <= 1'b0;
             operand_valid[j] <= 1'b0;
             difference_valid[j] <= 1'b0;
+            multiply_valid[j] <= 1'b0;
             product_valid[j] <= 1'b0;
         end
     end else begin
@@ -264,7 +267,8 @@ always_ff @(posedge clk) begin
             return_valid[j] <= request_valid[j];
             operand_valid[j] <= return_valid[j];
             difference_valid[j] <= operand_valid[j] && !operand_tag[j].pass;
-            product_valid[j] <= difference_valid[j];
+            multiply_valid[j] <= difference_valid[j];
+            product_valid[j] <= multiply_valid[j];
         end
     end
 end
@@ -274,7 +278,8 @@ always_ff @(posedge clk) begin
         return_tag[j] <= request_tag[j];
         operand_tag[j] <= return_tag[j];
         difference_tag[j] <= operand_tag[j];
-        product_tag[j] <= difference_tag[j];
+        multiply_tag[j] <= difference_tag[j];
+        product_tag[j] <= multiply_tag[j];
     end
 end
 

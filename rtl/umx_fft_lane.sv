@@ -1,6 +1,6 @@
 // One butterfly lane of the transform engine.
 // A request enters with its twiddle index and mode, the operands arrive from the
-// bank multiplexers one cycle later, and the two results leave four cycles after
+// bank multiplexers one cycle later, and the two results leave five cycles after
 // the request, ready for the write slot. The forward mode is the decimation-in-time
 // butterfly with the forward twiddle, the inverse mode the decimation-in-frequency
 // butterfly with the inverse twiddle and its halving.
@@ -34,17 +34,21 @@ logic       operand_inverse;
 logic       operand_frame;
 logic       difference_valid;
 logic       difference_inverse;
+logic       product_valid;
 logic       product_inverse;
+logic       sum_inverse;
 
 always_ff @(posedge clk) begin
     if (reset) begin
         return_valid <= 1'b0;
         operand_valid <= 1'b0;
         difference_valid <= 1'b0;
+        product_valid <= 1'b0;
     end else begin
         return_valid <= request_valid;
         operand_valid <= return_valid;
         difference_valid <= operand_valid;
+        product_valid <= difference_valid;
     end
 end
 
@@ -56,6 +60,7 @@ always_ff @(posedge clk) begin
         operand_frame <= 1'b0;
         difference_inverse <= 1'b0;
         product_inverse <= 1'b0;
+        sum_inverse <= 1'b0;
     end else begin
         return_inverse <= request_inverse;
         return_frame <= request_frame;
@@ -63,6 +68,7 @@ always_ff @(posedge clk) begin
         operand_frame <= return_frame;
         difference_inverse <= operand_inverse;
         product_inverse <= difference_inverse;
+        sum_inverse <= product_inverse;
     end
 end
 
@@ -70,7 +76,7 @@ end
 logic lane_clock;
 logic lane_busy;
 
-assign lane_busy = request_valid | return_valid | operand_valid | difference_valid;
+assign lane_busy = request_valid | return_valid | operand_valid | difference_valid | product_valid;
 
 umx_clock_gate u_gate (
     .clk         (clk),
@@ -170,52 +176,55 @@ always_ff @(posedge lane_clock) begin
     end
 end
 
-// Partial products, the multiplicand split at bit 16
-logic signed [16:0] high_real;
-logic signed [16:0] low_real;
-logic signed [16:0] high_imaginary;
-logic signed [16:0] low_imaginary;
-logic signed [34:0] cosine_high_real;
-logic signed [34:0] cosine_low_real;
-logic signed [34:0] cosine_high_imaginary;
-logic signed [34:0] cosine_low_imaginary;
-logic signed [34:0] sine_high_real;
-logic signed [34:0] sine_low_real;
-logic signed [34:0] sine_high_imaginary;
-logic signed [34:0] sine_low_imaginary;
-logic signed [31:0] direct_real_late;
-logic signed [31:0] direct_imaginary_late;
+// Partial products, the multiplicand cut into three 11-bit pieces so that each
+// product fits in one cycle
+logic signed [11:0] piece_real [3];
+logic signed [11:0] piece_imaginary [3];
+logic signed [29:0] cosine_real [3];
+logic signed [29:0] cosine_imaginary [3];
+logic signed [29:0] sine_real [3];
+logic signed [29:0] sine_imaginary [3];
+logic signed [31:0] direct_real_product;
+logic signed [31:0] direct_imaginary_product;
 
-assign high_real = multiplicand_real[32:16];
-assign low_real = {1'b0, multiplicand_real[15:0]};
-assign high_imaginary = multiplicand_imaginary[32:16];
-assign low_imaginary = {1'b0, multiplicand_imaginary[15:0]};
+assign piece_real[0] = {1'b0, multiplicand_real[10:0]};
+assign piece_real[1] = {1'b0, multiplicand_real[21:11]};
+assign piece_real[2] = {multiplicand_real[32], multiplicand_real[32:22]};
+assign piece_imaginary[0] = {1'b0, multiplicand_imaginary[10:0]};
+assign piece_imaginary[1] = {1'b0, multiplicand_imaginary[21:11]};
+assign piece_imaginary[2] = {multiplicand_imaginary[32], multiplicand_imaginary[32:22]};
 
 always_ff @(posedge lane_clock) begin
-    cosine_high_real <= high_real * cosine;
-    cosine_low_real <= low_real * cosine;
-    cosine_high_imaginary <= high_imaginary * cosine;
-    cosine_low_imaginary <= low_imaginary * cosine;
-    sine_high_real <= high_real * sine;
-    sine_low_real <= low_real * sine;
-    sine_high_imaginary <= high_imaginary * sine;
-    sine_low_imaginary <= low_imaginary * sine;
-    direct_real_late <= direct_real;
-    direct_imaginary_late <= direct_imaginary;
+    for (int k = 0; k < 3; k++) begin
+        cosine_real[k] <= piece_real[k] * cosine;
+        cosine_imaginary[k] <= piece_imaginary[k] * cosine;
+        sine_real[k] <= piece_real[k] * sine;
+        sine_imaginary[k] <= piece_imaginary[k] * sine;
+    end
+    direct_real_product <= direct_real;
+    direct_imaginary_product <= direct_imaginary;
 end
 
 // Product sums, real mr C + mi S and imaginary mi C - mr S
 logic signed [53:0] product_real;
 logic signed [53:0] product_imaginary;
-logic signed [53:0] direct_real_wide;
-logic signed [53:0] direct_imaginary_wide;
+logic signed [31:0] direct_real_late;
+logic signed [31:0] direct_imaginary_late;
 
-assign product_real = (54'(cosine_high_real) <<< 16) + 54'(cosine_low_real) + (54'(sine_high_imaginary) <<< 16) + 54'(sine_low_imaginary);
-assign product_imaginary = (54'(cosine_high_imaginary) <<< 16) + 54'(cosine_low_imaginary) - (54'(sine_high_real) <<< 16) - 54'(sine_low_real);
-assign direct_real_wide = 54'(direct_real_late) <<< 16;
-assign direct_imaginary_wide = 54'(direct_imaginary_late) <<< 16;
+always_ff @(posedge lane_clock) begin
+    product_real <= 54'(cosine_real[0]) + 54'(sine_imaginary[0])
+                    + (54'(cosine_real[1]) <<< 11) + (54'(sine_imaginary[1]) <<< 11)
+                    + (54'(cosine_real[2]) <<< 22) + (54'(sine_imaginary[2]) <<< 22);
+    product_imaginary <= 54'(cosine_imaginary[0]) - 54'(sine_real[0])
+                         + (54'(cosine_imaginary[1]) <<< 11) - (54'(sine_real[1]) <<< 11)
+                         + (54'(cosine_imaginary[2]) <<< 22) - (54'(sine_real[2]) <<< 22);
+    direct_real_late <= direct_real_product;
+    direct_imaginary_late <= direct_imaginary_product;
+end
 
 // Results
+logic signed [53:0] direct_real_wide;
+logic signed [53:0] direct_imaginary_wide;
 logic signed [53:0] forward_first_real;
 logic signed [53:0] forward_first_imaginary;
 logic signed [53:0] forward_second_real;
@@ -223,6 +232,8 @@ logic signed [53:0] forward_second_imaginary;
 logic signed [53:0] inverse_second_real;
 logic signed [53:0] inverse_second_imaginary;
 
+assign direct_real_wide = 54'(direct_real_late) <<< 16;
+assign direct_imaginary_wide = 54'(direct_imaginary_late) <<< 16;
 assign forward_first_real = direct_real_wide + product_real + 54'sd32768;
 assign forward_first_imaginary = direct_imaginary_wide + product_imaginary + 54'sd32768;
 assign forward_second_real = direct_real_wide - product_real + 54'sd32767;
@@ -231,7 +242,7 @@ assign inverse_second_real = product_real + 54'sd65536;
 assign inverse_second_imaginary = product_imaginary + 54'sd65536;
 
 always_comb begin
-    if (product_inverse) begin
+    if (sum_inverse) begin
         result_first = {direct_imaginary_late, direct_real_late};
         result_second = {inverse_second_imaginary[48:17], inverse_second_real[48:17]};
     end else begin

@@ -71,8 +71,8 @@ localparam logic [7:0] STAGE_LAST = (LANES == 2) ? 8'd127 : 8'd255;
 localparam int FRAME_LANE = (LANES == 2) ? 1 : 0;
 
 // Pass 1 reads X[k] and X[512-k], the last of which the final forward stage writes
-// in its last cycle, so the pass leaves four idle cycles for the lane depth.
-localparam logic [2:0] PASS_GAP = 3'd4;
+// in its last cycle, so the pass leaves five idle cycles for the lane depth.
+localparam logic [2:0] PASS_GAP = 3'd5;
 
 // Insert a zero at bit position hole
 function automatic logic [8:0] insert_zero(input logic [8:0] value, input logic [3:0] hole);

@@ -319,7 +319,7 @@ always_ff @(posedge clk) begin
             fail($sformatf("drain order: transform %0d sample %0d, expected %0d %0d", drain_transform, drain_sample, drain_expected_transform, drain_expected_sample));
         if (drain_transform == 1 && !tail_complete)
             fail("D1 runs before tail_complete");
-        if (space_history[5] < 12)
+        if (space_history[6] < 12)
             fail("drain issued with out_space below 12");
         if (drain_first != drained[line] || drain_second != drained[line + 1])
             fail($sformatf("job %0d y%0d[%0d] = %h %h, expected %h %h", drain_job, drain_transform, drain_sample, drain_first, drain_second, drained[line], drained[line + 1]));
