@@ -24,6 +24,10 @@ def bitrev8(value):
     return int(f"{value:08b}"[::-1], 2)
 
 
+def first(item):
+    return item[0]
+
+
 def spec_bank(position):
     return parity(position) + 2 * ((position >> 7) & 1)
 
@@ -248,7 +252,7 @@ class Engine:
         for location, items in new_writes.items():
             pending = self.reads.get(location, [])
             for w, version in items:
-                for cycle, expected in pending[bisect.bisect_left(pending, (w,)):]:
+                for cycle, expected in pending[bisect.bisect_left(pending, w, key=first):]:
                     if expected != version:
                         return "overwrites a pending read"
         return None
@@ -256,9 +260,7 @@ class Engine:
     def latest_write(self, location, cycle):
         """Last write to location at or before cycle, as (cycle, version)."""
         history = self.writes.get(location, [])
-        index = bisect.bisect_right(history, (cycle, (float("inf"),)))
-        while index and history[index - 1][0] > cycle:
-            index -= 1
+        index = bisect.bisect_right(history, cycle, key=first)
         return history[index - 1] if index else None
 
     def add(self, phase, start):
@@ -271,11 +273,11 @@ class Engine:
         for offset, access, expected in phase.reads:
             self.port_use[(start + offset, access[0], access[1], "read")] = phase.name
             bisect.insort(self.reads.setdefault((access[0], access[3]), []),
-                          (start + offset, expected))
+                          (start + offset, expected), key=first)
         for offset, access, version in phase.writes:
             self.port_use[(start + offset, access[0], access[1], "write")] = phase.name
             bisect.insort(self.writes.setdefault((access[0], access[3]), []),
-                          (start + offset, version))
+                          (start + offset, version), key=first)
         self.phases.append(phase)
 
     def place(self, phase, lower):
