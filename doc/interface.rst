@@ -74,8 +74,8 @@ power in 31:16, cross-power real part in 47:32 and imaginary part in 63:48
 (formats in the specification, section Number formats). The tail value order
 is given in the specification, section Overlap-add.
 
-The ingest accepts frame beats at one every two cycles, since it writes one
-windowed point a cycle.
+The ingest accepts frame and context beats at one every two cycles, since it
+writes one windowed point or one context word a cycle.
 
 Configuration write
 -------------------
@@ -128,7 +128,8 @@ job message for a pair not         consumed to its last beat, no job, no
 commanded                          result, the error counter counts it
 job message cut short or too long  the job runs on what arrived (the rest of
                                    its memories keep older data), its result
-                                   is sent in full, its report has status bit 0
+                                   is sent in full, its report has status bit 0,
+                                   and the error counter does not count it
 message of an unknown type         consumed to its last beat, counted
 =================================  ==========================================
 
@@ -153,7 +154,8 @@ Ordering follows ``fs_in`` alone.
   over (see the specification, section Engine schedule).
 * A cut-off configuration write leaves the words before the cut written and the
   rest unchanged, and counts an error. A write with extra beats writes the
-  counted words and counts an error.
+  counted words and counts an error. A read with extra beats is answered and
+  counted.
 * A command on ``job_cmd`` is never held back by ``fs_in`` or ``fs_out``.
   ``job_cmd_ready`` is low only in reset.
 

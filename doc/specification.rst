@@ -91,8 +91,10 @@ Each stored statistic has its own exponent, so a channel 50 dB below the other
 keeps ten bits of mantissa. Encoding a non-negative fixed value ``v`` as a
 power: ``e = max(0, bitlen(v) - 10)``, ``m = v >> e``. Encoding a signed value
 with a ``k``-bit mantissa: sign ``v < 0``, ``a = |v|``,
-``e = max(0, bitlen(a) - k)``, ``m = a >> e``. Every statistic stays below
-2**61 in magnitude (see Bounds), so no exponent exceeds 51.
+``e = max(0, bitlen(a) - k)``, ``m = a >> e``. Every statistic that the block
+computes stays below 2**61 in magnitude (see Bounds). A context word from
+outside can decode to nearly 2**63, so the hop-smoothing difference
+``I - S_old`` is formed with 65 bits.
 
 Windowing
 =========
@@ -100,8 +102,10 @@ Windowing
 The windowed point for sample ``n`` (0 to 511) of channel ``c`` is
 ``x_c[n] = (s_c[n] * w[n]) >>> 19``. Its magnitude stays below 2**20. The
 packed frame point is ``z[n] = x_L[n] + j x_R[n]``. We take the analysis window
-alone, with no synthesis window, so a window with ``w[n] + w[n+256] = 65536``
-(a periodic Hann window) reconstructs the input exactly at unity gains.
+alone, with no synthesis window, so a window whose halves add to about one
+(``w[n] + w[n+256]`` near 65536, such as a Hann window sampled half a sample
+off its centre) reconstructs the input at the largest gain, 1022/1024, within
+the rounding of the transforms. The test cases use that window.
 
 Transforms
 ==========
