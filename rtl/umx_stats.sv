@@ -66,6 +66,17 @@ always_ff @(posedge datapath_clock) begin
         stage_bin[i] <= stage_bin[i-1];
 end
 
+// Settings
+// Local copies keep the wide shift selects next to their multiplexers. The
+// configuration holds still while a job runs, so the copies lag it harmlessly.
+logic [3:0] hop_setting;
+logic [2:0] bin_setting;
+
+always_ff @(posedge datapath_clock) begin
+    hop_setting <= hop_shift;
+    bin_setting <= bin_shift;
+end
+
 // Separation
 logic signed [31:0] front_real;
 logic signed [31:0] front_imag;
@@ -131,7 +142,7 @@ logic signed [63:0] smoothed_imag;
 
 umx_stats_hop #(.MANTISSA(10), .SIGNED(1'b0)) u_hop_left (
     .clk       (datapath_clock),
-    .hop_shift (hop_shift),
+    .hop_shift (hop_setting),
     .instant   (instant_left),
     .stored    (context_stage[4][15:0]),
     .smoothed  (smoothed_left)
@@ -139,7 +150,7 @@ umx_stats_hop #(.MANTISSA(10), .SIGNED(1'b0)) u_hop_left (
 
 umx_stats_hop #(.MANTISSA(10), .SIGNED(1'b0)) u_hop_right (
     .clk       (datapath_clock),
-    .hop_shift (hop_shift),
+    .hop_shift (hop_setting),
     .instant   (instant_right),
     .stored    (context_stage[4][31:16]),
     .smoothed  (smoothed_right)
@@ -147,7 +158,7 @@ umx_stats_hop #(.MANTISSA(10), .SIGNED(1'b0)) u_hop_right (
 
 umx_stats_hop #(.MANTISSA(9), .SIGNED(1'b1)) u_hop_real (
     .clk       (datapath_clock),
-    .hop_shift (hop_shift),
+    .hop_shift (hop_setting),
     .instant   (instant_real),
     .stored    (context_stage[4][47:32]),
     .smoothed  (smoothed_real)
@@ -155,7 +166,7 @@ umx_stats_hop #(.MANTISSA(9), .SIGNED(1'b1)) u_hop_real (
 
 umx_stats_hop #(.MANTISSA(9), .SIGNED(1'b1)) u_hop_imag (
     .clk       (datapath_clock),
-    .hop_shift (hop_shift),
+    .hop_shift (hop_setting),
     .instant   (instant_imag),
     .stored    (context_stage[4][63:48]),
     .smoothed  (smoothed_imag)
@@ -207,55 +218,68 @@ assign context_beat_valid = context_odd;
 assign context_beat       = {context_word, context_held} & {128{context_odd}};
 
 // Cross-bin smoothing
+// The loop registers are cleared by reset and after bin 256 of every pass 1
+// has been encoded, which sets them up for the next bin 0.
 logic               smoothed_first;
-logic               restart;
 logic               advance;
+logic               clear;
+logic               loop_enable;
+logic               loop_clock;
 logic signed [63:0] binned_left;
 logic signed [63:0] binned_right;
 logic signed [63:0] binned_real;
 logic signed [63:0] binned_imag;
 
 assign smoothed_first = stage_bin[6] == 9'd0;
-assign restart        = stage_valid[7] & ~stage_second[7] & (stage_bin[7] == 9'd0);
-assign advance        = stage_valid[7] & ~stage_second[7] & (stage_bin[7] != 9'd0) & ~stage_bin[7][8];
+assign advance        = stage_valid[7] & ~stage_second[7] & ~stage_bin[7][8];
+assign clear          = reset | (stage_valid[8] & ~stage_second[8] & stage_bin[8][8]);
+assign loop_enable    = advance | clear;
+
+umx_clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (loop_enable),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clock (loop_clock)
+);
 
 umx_stats_recursion u_bins_left (
     .clk            (datapath_clock),
-    .bin_shift      (bin_shift),
+    .loop_clock     (loop_clock),
+    .bin_shift      (bin_setting),
     .smoothed       (smoothed_left),
     .smoothed_first (smoothed_first),
-    .restart        (restart),
-    .advance        (advance),
+    .clear          (clear),
     .result         (binned_left)
 );
 
 umx_stats_recursion u_bins_right (
     .clk            (datapath_clock),
-    .bin_shift      (bin_shift),
+    .loop_clock     (loop_clock),
+    .bin_shift      (bin_setting),
     .smoothed       (smoothed_right),
     .smoothed_first (smoothed_first),
-    .restart        (restart),
-    .advance        (advance),
+    .clear          (clear),
     .result         (binned_right)
 );
 
 umx_stats_recursion u_bins_real (
     .clk            (datapath_clock),
-    .bin_shift      (bin_shift),
+    .loop_clock     (loop_clock),
+    .bin_shift      (bin_setting),
     .smoothed       (smoothed_real),
     .smoothed_first (smoothed_first),
-    .restart        (restart),
-    .advance        (advance),
+    .clear          (clear),
     .result         (binned_real)
 );
 
 umx_stats_recursion u_bins_imag (
     .clk            (datapath_clock),
-    .bin_shift      (bin_shift),
+    .loop_clock     (loop_clock),
+    .bin_shift      (bin_setting),
     .smoothed       (smoothed_imag),
     .smoothed_first (smoothed_first),
-    .restart        (restart),
-    .advance        (advance),
+    .clear          (clear),
     .result         (binned_imag)
 );
 

@@ -3,14 +3,15 @@
 // Q[k] = Q[k-1] - (Q[k-1] >>> b) + (S[k] >>> b) closes in one cycle. The term
 // S >>> b is registered a stage ahead, the shift of Q is a multiplexer with a
 // static select, and the three terms meet in one carry-save row and one adder.
-// The first bin loads S itself.
+// The loop register is cleared after each pass 1, so the first bin needs no
+// load path: with Q at zero the loop gives the term, which is S itself there.
 module umx_stats_recursion (
     input  logic               clk,
+    input  logic               loop_clock,
     input  logic [2:0]         bin_shift,
     input  logic signed [63:0] smoothed,
     input  logic               smoothed_first,
-    input  logic               restart,
-    input  logic               advance,
+    input  logic               clear,
     output logic signed [63:0] result
 );
 
@@ -54,10 +55,11 @@ assign partial_carry = {(result[62:0] & subtrahend[62:0]) | (result[62:0] & term
 assign next_result   = partial_sum + partial_carry;
 
 // Loop register
-always_ff @(posedge clk) begin
-    if (restart)
-        result <= term;
-    else if (advance)
+// The clock runs only for a step or a clear, so holding costs no multiplexer in the loop.
+always_ff @(posedge loop_clock) begin
+    if (clear)
+        result <= '0;
+    else
         result <= next_result;
 end
 
