@@ -272,25 +272,25 @@ function automatic logic signed [31:0] gained(input logic signed [31:0] value, i
     gained  = product[41:10];
 endfunction
 
-// Rotation coefficients, with 2048 and 0 as the identity of pass 1
-function automatic logic signed [12:0] cosine(input logic [3:0] phase);
+// Rotation coefficients
+function automatic logic signed [11:0] cosine(input logic [3:0] phase);
     case (phase)
-        4'd0:    cosine = 13'sd2047;
-        4'd1:    cosine = 13'sd1891;
-        4'd2:    cosine = 13'sd1447;
-        4'd3:    cosine = 13'sd783;
-        4'd4:    cosine = 13'sd0;
-        4'd5:    cosine = -13'sd783;
-        4'd6:    cosine = -13'sd1447;
-        4'd7:    cosine = -13'sd1891;
-        4'd8:    cosine = -13'sd2047;
-        4'd9:    cosine = -13'sd1891;
-        4'd10:   cosine = -13'sd1447;
-        4'd11:   cosine = -13'sd783;
-        4'd12:   cosine = 13'sd0;
-        4'd13:   cosine = 13'sd783;
-        4'd14:   cosine = 13'sd1447;
-        default: cosine = 13'sd1891;
+        4'd0:    cosine = 12'sd2047;
+        4'd1:    cosine = 12'sd1891;
+        4'd2:    cosine = 12'sd1447;
+        4'd3:    cosine = 12'sd783;
+        4'd4:    cosine = 12'sd0;
+        4'd5:    cosine = -12'sd783;
+        4'd6:    cosine = -12'sd1447;
+        4'd7:    cosine = -12'sd1891;
+        4'd8:    cosine = -12'sd2047;
+        4'd9:    cosine = -12'sd1891;
+        4'd10:   cosine = -12'sd1447;
+        4'd11:   cosine = -12'sd783;
+        4'd12:   cosine = 12'sd0;
+        4'd13:   cosine = 12'sd783;
+        4'd14:   cosine = 12'sd1447;
+        default: cosine = 12'sd1891;
     endcase
 endfunction
 
@@ -300,10 +300,10 @@ logic signed [31:0] gained_right_real;
 logic signed [31:0] gained_right_imag;
 logic signed [31:0] gained_center_real;
 logic signed [31:0] gained_center_imag;
-logic signed [12:0] left_cosine;
-logic signed [12:0] left_sine;
-logic signed [12:0] right_cosine;
-logic signed [12:0] right_sine;
+logic signed [11:0] left_cosine;
+logic signed [11:0] left_sine;
+logic signed [11:0] right_cosine;
+logic signed [11:0] right_sine;
 
 always_ff @(posedge datapath_clock) begin
     gained_left_real   <= gained(left_stage[4][31:0], gain_left);
@@ -313,28 +313,30 @@ always_ff @(posedge datapath_clock) begin
     gained_center_real <= gained(center_real_sum, gain_center);
     gained_center_imag <= gained(center_imag_sum, gain_center);
 
+    // Pass 1 multiplies by one and zero and takes the products unshifted,
+    // so the front spectra pass the rotation unchanged.
     if (stage_second[4]) begin
         left_cosine  <= cosine(phase_left[4]);
         left_sine    <= cosine(phase_left[4] - 4'd4);
         right_cosine <= cosine(phase_right[4]);
         right_sine   <= cosine(phase_right[4] - 4'd4);
     end else begin
-        left_cosine  <= 13'sd2048;
-        left_sine    <= 13'sd0;
-        right_cosine <= 13'sd2048;
-        right_sine   <= 13'sd0;
+        left_cosine  <= 12'sd1;
+        left_sine    <= 12'sd0;
+        right_cosine <= 12'sd1;
+        right_sine   <= 12'sd0;
     end
 end
 
 // Rotation products
-logic signed [44:0] left_real_cosine;
-logic signed [44:0] left_imag_sine;
-logic signed [44:0] left_real_sine;
-logic signed [44:0] left_imag_cosine;
-logic signed [44:0] right_real_cosine;
-logic signed [44:0] right_imag_sine;
-logic signed [44:0] right_real_sine;
-logic signed [44:0] right_imag_cosine;
+logic signed [43:0] left_real_cosine;
+logic signed [43:0] left_imag_sine;
+logic signed [43:0] left_real_sine;
+logic signed [43:0] left_imag_cosine;
+logic signed [43:0] right_real_cosine;
+logic signed [43:0] right_imag_sine;
+logic signed [43:0] right_real_sine;
+logic signed [43:0] right_imag_cosine;
 logic signed [31:0] center_real [6:7];
 logic signed [31:0] center_imag [6:7];
 
@@ -352,15 +354,15 @@ always_ff @(posedge datapath_clock) begin
 end
 
 // Rotated spectra
-logic signed [45:0] left_real_rotated;
-logic signed [45:0] left_imag_rotated;
-logic signed [45:0] right_real_rotated;
-logic signed [45:0] right_imag_rotated;
+logic signed [44:0] left_real_rotated;
+logic signed [44:0] left_imag_rotated;
+logic signed [44:0] right_real_rotated;
+logic signed [44:0] right_imag_rotated;
 
-assign left_real_rotated  = 46'(left_real_cosine) - 46'(left_imag_sine);
-assign left_imag_rotated  = 46'(left_real_sine) + 46'(left_imag_cosine);
-assign right_real_rotated = 46'(right_real_cosine) - 46'(right_imag_sine);
-assign right_imag_rotated = 46'(right_real_sine) + 46'(right_imag_cosine);
+assign left_real_rotated  = 45'(left_real_cosine) - 45'(left_imag_sine);
+assign left_imag_rotated  = 45'(left_real_sine) + 45'(left_imag_cosine);
+assign right_real_rotated = 45'(right_real_cosine) - 45'(right_imag_sine);
+assign right_imag_rotated = 45'(right_real_sine) + 45'(right_imag_cosine);
 
 logic signed [31:0] first_real;
 logic signed [31:0] first_imag;
@@ -368,10 +370,17 @@ logic signed [31:0] second_real;
 logic signed [31:0] second_imag;
 
 always_ff @(posedge datapath_clock) begin
-    first_real     <= left_real_rotated[42:11];
-    first_imag     <= left_imag_rotated[42:11];
-    second_real    <= right_real_rotated[42:11];
-    second_imag    <= right_imag_rotated[42:11];
+    if (stage_second[6]) begin
+        first_real  <= left_real_rotated[42:11];
+        first_imag  <= left_imag_rotated[42:11];
+        second_real <= right_real_rotated[42:11];
+        second_imag <= right_imag_rotated[42:11];
+    end else begin
+        first_real  <= left_real_rotated[31:0];
+        first_imag  <= left_imag_rotated[31:0];
+        second_real <= right_real_rotated[31:0];
+        second_imag <= right_imag_rotated[31:0];
+    end
     center_real[7] <= center_real[6];
     center_imag[7] <= center_imag[6];
 end
