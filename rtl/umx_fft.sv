@@ -88,7 +88,7 @@ logic       issue_drain;
 logic       issue_set [2];
 logic [8:0] issue_first [2];
 logic [8:0] issue_second [2];
-logic       issue_pair [2];
+logic       issue_second_read [2];
 logic [7:0] issue_twiddle [2];
 logic [1:0] issue_round;
 logic [7:0] issue_sample;
@@ -130,7 +130,7 @@ umx_fft_sequencer #(
     .lane0_set        (issue_set[0]),
     .lane0_first      (issue_first[0]),
     .lane0_second     (issue_second[0]),
-    .lane0_pair       (issue_pair[0]),
+    .lane0_second_read       (issue_second_read[0]),
     .lane0_twiddle    (issue_twiddle[0]),
     .lane0_round      (issue_round),
     .lane0_sample     (issue_sample),
@@ -144,7 +144,7 @@ umx_fft_sequencer #(
 );
 
 assign issue_write[1] = 1'b1;
-assign issue_pair[1] = 1'b1;
+assign issue_second_read[1] = 1'b1;
 
 // Frame and context requests
 always_ff @(posedge clk) begin
@@ -191,7 +191,7 @@ for (genvar j = 0; j < 2; j++) begin : g_issue_map
         issue_tag[j].first_address = issue_first_address[j];
         issue_tag[j].second_bank = issue_second_bank[j];
         issue_tag[j].second_address = issue_second_address[j];
-        issue_tag[j].second_used = issue_pair[j];
+        issue_tag[j].second_used = issue_second_read[j];
         issue_tag[j].round = issue_round;
         issue_tag[j].index = j != 0 ? 9'd0 : issue_drain ? {1'b0, issue_sample} : issue_first[0];
     end
@@ -211,7 +211,7 @@ always_comb begin
     for (int b = 0; b < 8; b++) begin
         for (int j = 0; j < 2; j++) begin
             read_claim[b][2 * j] = issue_valid[j] && !issue_frame[j] && issue_set[j] == b[2] && issue_first_bank[j] == b[1:0];
-            read_claim[b][2 * j + 1] = issue_valid[j] && !issue_frame[j] && issue_pair[j] && issue_set[j] == b[2] && issue_second_bank[j] == b[1:0];
+            read_claim[b][2 * j + 1] = issue_valid[j] && !issue_frame[j] && issue_second_read[j] && issue_set[j] == b[2] && issue_second_bank[j] == b[1:0];
         end
         if (LANES == 1)
             read_claim[b][3:2] = 2'b00;

@@ -45,7 +45,7 @@ module umx_fft_sequencer #(
     output logic       lane0_set,
     output logic [8:0] lane0_first,
     output logic [8:0] lane0_second,
-    output logic       lane0_pair,
+    output logic       lane0_second_read,
     output logic [7:0] lane0_twiddle,
     output logic [1:0] lane0_round,
     output logic [7:0] lane0_sample,
@@ -116,7 +116,7 @@ assign header_pair = pair;
 // Butterfly stage geometry
 logic [3:0] span_bit;
 logic       single_lane;
-logic       stage_lane;
+logic       lane1_alone;
 logic       stage_inverse;
 logic [3:0] split_bit;
 logic [8:0] first_position;
@@ -130,7 +130,7 @@ logic [8:0] partner_twiddle_wide;
 assign stage_inverse = step == STEP_INVERSE;
 assign span_bit = stage_inverse ? 4'd8 - stage : stage;
 assign single_lane = (LANES == 1) || (round == 2'd3 && stage == 4'd0);
-assign stage_lane = (LANES == 2) && round == 2'd3 && stage == 4'd0;
+assign lane1_alone = (LANES == 2) && round == 2'd3 && stage == 4'd0;
 assign split_bit = (span_bit == 4'd7) ? 4'd0 : 4'd7;
 assign split_mask = 9'd1 << split_bit;
 assign span_mask = 9'd1 << span_bit;
@@ -161,18 +161,22 @@ logic inverse_issue;
 logic tail_spawn;
 logic drain_issue;
 logic stage_done;
+logic frame_set;
 logic [8:0] pass_partner;
 
 assign idle_start = step == STEP_IDLE && job_available && (LANES == 2 || lane0_free);
-assign frame_issue = step == STEP_FRAME;
+assign frame_issue = step == STEP_FRAME || idle_start;
 assign forward_issue = step == STEP_FORWARD && lane0_free;
 assign pass_start = gap == 3'd0 && lane0_free && out_ready && (round == 2'd2 || (context_complete && !tail_owed));
 assign pass_issue = step == STEP_PASS && (count == 9'd0 ? pass_start : out_ready);
-assign inverse_issue = step == STEP_INVERSE && (stage_lane || lane0_free);
-assign tail_spawn = step == STEP_TAIL && tail_complete;
+assign inverse_issue = step == STEP_INVERSE && (lane1_alone || lane0_free);
+assign tail_spawn = tail_complete && (step == STEP_TAIL || (inverse_issue && round == 2'd1 && stage == 4'd7 && stage_done));
 assign drain_issue = drain_busy && out_ready;
 assign stage_done = count[7:0] == (single_lane ? 8'd255 : STAGE_LAST);
 assign pass_partner = 9'd0 - count;
+
+// F0 starts in the cycle that takes the job, before job_set has turned
+assign frame_set = idle_start ? !job_set : job_set;
 
 // Lane 0 issue
 always_comb begin
@@ -185,7 +189,7 @@ always_comb begin
     lane0_set = job_set;
     lane0_first = first_position;
     lane0_second = first_position | span_mask;
-    lane0_pair = 1'b1;
+    lane0_second_read = 1'b1;
     lane0_twiddle = twiddle_wide[7:0];
     lane0_round = round;
     lane0_sample = drain_count;
@@ -204,15 +208,16 @@ always_comb begin
         lane0_pass = 1'b1;
         lane0_first = count;
         lane0_second = pass_partner;
-        lane0_pair = count[7:0] != 8'd0;
+        lane0_second_read = count[7:0] != 8'd0;
     end else if (frame_issue && FRAME_LANE == 0) begin
         lane0_valid = 1'b1;
         lane0_frame = 1'b1;
         lane0_write = 1'b1;
+        lane0_set = frame_set;
         lane0_first = {count[7:0], 1'b0};
         lane0_second = {count[7:0], 1'b1};
         lane0_twiddle = 8'd0;
-    end else if (forward_issue || (inverse_issue && !stage_lane)) begin
+    end else if (forward_issue || (inverse_issue && !lane1_alone)) begin
         lane0_valid = 1'b1;
         lane0_inverse = stage_inverse;
         lane0_write = 1'b1;
@@ -235,11 +240,11 @@ always_comb begin
             lane1_valid = 1'b1;
             lane1_inverse = 1'b0;
             lane1_frame = 1'b1;
-            lane1_set = job_set;
+            lane1_set = frame_set;
             lane1_first = {count[7:0], 1'b0};
             lane1_second = {count[7:0], 1'b1};
             lane1_twiddle = 8'd0;
-        end else if ((forward_issue && !single_lane) || (inverse_issue && (stage_lane || !single_lane))) begin
+        end else if ((forward_issue && !single_lane) || (inverse_issue && (lane1_alone || !single_lane))) begin
             lane1_valid = 1'b1;
         end
     end
@@ -275,7 +280,7 @@ always_ff @(posedge clk) begin
             STEP_IDLE: begin
                 if (idle_start) begin
                     step <= STEP_FRAME;
-                    count <= 9'd0;
+                    count <= 9'd1;
                     job_set <= !job_set;
                     pair <= job_pair;
                     round <= 2'd1;
@@ -330,9 +335,10 @@ always_ff @(posedge clk) begin
                         stage <= stage + 4'd1;
                         if (stage == 4'd7) begin
                             stage <= 4'd0;
-                            if (round == 2'd1)
-                                step <= STEP_TAIL;
-                            else if (round == 2'd2)
+                            if (round == 2'd1) begin
+                                step <= tail_complete ? STEP_PASS : STEP_TAIL;
+                                round <= tail_complete ? 2'd2 : 2'd1;
+                            end else if (round == 2'd2)
                                 round <= 2'd3;
                             else
                                 step <= STEP_IDLE;

@@ -111,7 +111,7 @@ logic [63:0] steer [SETS * 257 * 6];
 logic [63:0] drained [SETS * 1536];
 
 string folder;
-int steer_latency = 30;
+int steer_latency = 17;
 int readout_cycles = 300;
 int tail_delay = 0;
 int context_delay = 0;
@@ -186,7 +186,7 @@ always_ff @(posedge clk) begin
             fail("context_release while the context is not held");
         context_owned <= 1'b0;
     end
-    if (frame_read && !frame_owned)
+    if (frame_read && !frame_owned && !job_take)
         fail("frame store read after its release, beside an ingest write");
     if (context_read && !context_owned)
         fail("context memory read after its release, beside an ingest write");
