@@ -97,6 +97,7 @@ def corrupt(path):
 def main():
     folder = Path(sys.argv[1])
     folder.mkdir(parents=True, exist_ok=True)
+    pass_gap = int(sys.argv[3]) if sys.argv[2:3] == ["--pass-gap"] else PASS_GAP
     rng = random.Random(7)
 
     stimulus = []
@@ -137,7 +138,7 @@ def main():
                     centre_front = 0
                 mask = 1 | ((0 if edge else 1) << 1) | (second << 2) | ((second and not edge) << 3)
                 spectrum.append((mask, model.pack_point(entry.spectrum_front), back_word, centre_front, centre_back))
-            idle(job, PASS_GAP)
+            idle(job, pass_gap)
 
         for i in range(model.HALF // 2):
             beats.append(result.context_words[2 * i] | (result.context_words[2 * i + 1] << 64))

@@ -34,4 +34,11 @@ for setting in beat_latency=8 steer_latency=10 spectrum_latency=16; do
         exit 1
     fi
 done
+
+# Back-to-back passes make the bin memory's write and read meet, which the testbench must flag
+python3 "$here/make_vectors.py" "$work/bad_gap" --pass-gap 0
+if "$work/obj/stats_tb" +vectors="$work/bad_gap" > "$work/bad_gap.log" 2>&1 || ! grep -q "read and write in one cycle" "$work/bad_gap.log"; then
+    echo "FAIL: passes without a gap were not flagged"
+    exit 1
+fi
 echo "PASS: every comparison failed on its bad input"
