@@ -1,0 +1,63 @@
+include = "signoff/upmixer.limits.toml"
+name = "upmixer-$revision"
+design = "design.json"
+
+[vars]
+revision = "a"
+
+[files]
+synth = "build/flow/main/1_synth.v"
+def = "build/flow/main/8_finish.def"
+gds = "build/flow/main/8_finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Kit macros with the project's own simulation models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+# In shift mode every flop takes its scan input, so neither asynchronous pin reaches a synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ref_tick"]
+modes = ["shift"]
+reason = "scan shift holds the synchronizers' first stages on their scan inputs, and no test runs the reset or the tick during shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops in umx_reset before the reset tree"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ref_tick"]
+reason = "hop tick from the 27 MHz station reference, synchronized by two flops in umx_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
+
+[power]
+workload = "test=workload"
