@@ -127,13 +127,21 @@ always_ff @(posedge lane_clock) begin
     sine_negate_late <= sine_negate;
 end
 
-// Twiddle sign, the inverse twiddle negates the sine
+// Twiddle sign and the two twiddle sums of the three-product complex multiply.
+// The inverse twiddle negates the sine.
+logic signed [17:0] cosine_value;
+logic signed [17:0] sine_value;
 logic signed [17:0] cosine;
-logic signed [17:0] sine;
+logic signed [17:0] cosine_minus_sine;
+logic signed [17:0] cosine_plus_sine;
+
+assign cosine_value = cosine_negate_late ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
+assign sine_value = sine_negate_late ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
 
 always_ff @(posedge lane_clock) begin
-    cosine <= cosine_negate_late ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
-    sine <= sine_negate_late ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
+    cosine <= cosine_value;
+    cosine_minus_sine <= cosine_value - sine_value;
+    cosine_plus_sine <= cosine_value + sine_value;
 end
 
 // Operand registers after the bank multiplexers
@@ -151,6 +159,7 @@ logic signed [32:0] sum_real;
 logic signed [32:0] sum_imaginary;
 logic signed [32:0] multiplicand_real;
 logic signed [32:0] multiplicand_imaginary;
+logic signed [33:0] multiplicand_sum;
 logic signed [31:0] direct_real;
 logic signed [31:0] direct_imaginary;
 
@@ -166,27 +175,33 @@ always_ff @(posedge lane_clock) begin
     if (operand_inverse) begin
         multiplicand_real <= first_real - second_real;
         multiplicand_imaginary <= first_imaginary - second_imaginary;
+        multiplicand_sum <= 34'(first_real) + 34'(first_imaginary) - 34'(second_real) - 34'(second_imaginary);
         direct_real <= sum_real[32:1];
         direct_imaginary <= sum_imaginary[32:1];
     end else begin
         multiplicand_real <= 33'(second_real);
         multiplicand_imaginary <= 33'(second_imaginary);
+        multiplicand_sum <= 34'(second_real) + 34'(second_imaginary);
         direct_real <= first_real;
         direct_imaginary <= first_imaginary;
     end
 end
 
-// Partial products, the multiplicand cut into three 11-bit pieces so that each
-// product fits in one cycle
+// Partial products. The multiply takes three products, C (mr + mi), mi (C - S)
+// and mr (C + S), and each multiplicand is cut into 11-bit pieces so that every
+// product fits in one cycle.
+logic signed [12:0] piece_sum [3];
 logic signed [11:0] piece_real [3];
 logic signed [11:0] piece_imaginary [3];
-logic signed [29:0] cosine_real [3];
-logic signed [29:0] cosine_imaginary [3];
-logic signed [29:0] sine_real [3];
-logic signed [29:0] sine_imaginary [3];
+logic signed [30:0] common [3];
+logic signed [29:0] real_term [3];
+logic signed [29:0] imaginary_term [3];
 logic signed [31:0] direct_real_product;
 logic signed [31:0] direct_imaginary_product;
 
+assign piece_sum[0] = {2'b00, multiplicand_sum[10:0]};
+assign piece_sum[1] = {2'b00, multiplicand_sum[21:11]};
+assign piece_sum[2] = {multiplicand_sum[33], multiplicand_sum[33:22]};
 assign piece_real[0] = {1'b0, multiplicand_real[10:0]};
 assign piece_real[1] = {1'b0, multiplicand_real[21:11]};
 assign piece_real[2] = {multiplicand_real[32], multiplicand_real[32:22]};
@@ -196,10 +211,9 @@ assign piece_imaginary[2] = {multiplicand_imaginary[32], multiplicand_imaginary[
 
 always_ff @(posedge lane_clock) begin
     for (int k = 0; k < 3; k++) begin
-        cosine_real[k] <= piece_real[k] * cosine;
-        cosine_imaginary[k] <= piece_imaginary[k] * cosine;
-        sine_real[k] <= piece_real[k] * sine;
-        sine_imaginary[k] <= piece_imaginary[k] * sine;
+        common[k] <= piece_sum[k] * cosine;
+        real_term[k] <= piece_imaginary[k] * cosine_minus_sine;
+        imaginary_term[k] <= piece_real[k] * cosine_plus_sine;
     end
     direct_real_product <= direct_real;
     direct_imaginary_product <= direct_imaginary;
@@ -212,12 +226,12 @@ logic signed [31:0] direct_real_late;
 logic signed [31:0] direct_imaginary_late;
 
 always_ff @(posedge lane_clock) begin
-    product_real <= 54'(cosine_real[0]) + 54'(sine_imaginary[0])
-                    + (54'(cosine_real[1]) <<< 11) + (54'(sine_imaginary[1]) <<< 11)
-                    + (54'(cosine_real[2]) <<< 22) + (54'(sine_imaginary[2]) <<< 22);
-    product_imaginary <= 54'(cosine_imaginary[0]) - 54'(sine_real[0])
-                         + (54'(cosine_imaginary[1]) <<< 11) - (54'(sine_real[1]) <<< 11)
-                         + (54'(cosine_imaginary[2]) <<< 22) - (54'(sine_real[2]) <<< 22);
+    product_real <= 54'(common[0]) - 54'(real_term[0])
+                    + (54'(common[1]) <<< 11) - (54'(real_term[1]) <<< 11)
+                    + (54'(common[2]) <<< 22) - (54'(real_term[2]) <<< 22);
+    product_imaginary <= 54'(common[0]) - 54'(imaginary_term[0])
+                         + (54'(common[1]) <<< 11) - (54'(imaginary_term[1]) <<< 11)
+                         + (54'(common[2]) <<< 22) - (54'(imaginary_term[2]) <<< 22);
     direct_real_late <= direct_real_product;
     direct_imaginary_late <= direct_imaginary_product;
 end
