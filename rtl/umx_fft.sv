@@ -502,7 +502,6 @@ always_comb begin
 end
 
 // Write slots and write selects
-logic        slot_set [2];
 logic [6:0]  slot_first_address [2];
 logic [6:0]  slot_second_address [2];
 logic [63:0] slot_first_data [2];
@@ -538,7 +537,6 @@ always_ff @(posedge clk) begin
     slot_round <= product_tag[0].round;
     slot_sample <= product_tag[0].index[7:0];
     for (int j = 0; j < 2; j++) begin
-        slot_set[j] <= next_set[j];
         slot_first_address[j] <= next_first_address[j];
         slot_second_address[j] <= next_second_address[j];
     end
