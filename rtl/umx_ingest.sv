@@ -456,6 +456,7 @@ always_ff @(posedge clk) begin
         window_copy <= 1'b0;
         multiply_valid <= 1'b0;
         multiply_phase <= 1'b0;
+        operand_valid <= 1'b0;
         product_valid <= 1'b0;
         point_write_low <= 1'b0;
         point_write_high <= 1'b0;
@@ -471,19 +472,20 @@ always_ff @(posedge clk) begin
             multiply_valid <= 1'b0;
         end
 
-        product_valid <= multiply_valid;
+        operand_valid <= multiply_valid;
+        product_valid <= operand_valid;
         point_write_low <= product_valid & !product_index[8];
         point_write_high <= product_valid & product_index[8];
     end
 end
 
-assign window_busy = window_fetch | window_copy | multiply_valid | product_valid | point_write_low | point_write_high;
+assign window_busy = window_fetch | window_copy | multiply_valid | operand_valid | product_valid | point_write_low | point_write_high;
 
 // Windowing clock
 logic windowing_clock;
 logic windowing_enable;
 
-assign windowing_enable = window_copy | multiply_valid | product_valid;
+assign windowing_enable = window_copy | multiply_valid | operand_valid | product_valid;
 
 umx_clock_gate u_windowing_gate (
     .clk         (clk),
@@ -507,25 +509,32 @@ always_ff @(posedge windowing_clock) begin
         window_high <= window_read_data[31:16];
 end
 
-// Split multiply
+// Multiply operands
+logic               operand_valid;
+logic        [8:0]  operand_index;
 logic signed [23:0] left_sample;
 logic signed [23:0] right_sample;
 logic        [15:0] coefficient;
+
+always_ff @(posedge windowing_clock) begin
+    left_sample <= multiply_phase ? samples[71:48] : samples[23:0];
+    right_sample <= multiply_phase ? samples[95:72] : samples[47:24];
+    coefficient <= multiply_phase ? window_high : window_read_data[15:0];
+    operand_index <= {multiply_base, multiply_phase};
+end
+
+// Split multiply
 logic signed [32:0] left_low;
 logic signed [32:0] left_high;
 logic signed [32:0] right_low;
 logic signed [32:0] right_high;
-
-assign left_sample = multiply_phase ? samples[71:48] : samples[23:0];
-assign right_sample = multiply_phase ? samples[95:72] : samples[47:24];
-assign coefficient = multiply_phase ? window_high : window_read_data[15:0];
 
 always_ff @(posedge windowing_clock) begin
     left_low <= left_sample * $signed({1'b0, coefficient[7:0]});
     left_high <= left_sample * $signed({1'b0, coefficient[15:8]});
     right_low <= right_sample * $signed({1'b0, coefficient[7:0]});
     right_high <= right_sample * $signed({1'b0, coefficient[15:8]});
-    product_index <= {multiply_base, multiply_phase};
+    product_index <= operand_index;
 end
 
 // Sum and scale

@@ -65,6 +65,16 @@ function automatic logic [23:0] saturate(input logic signed [35:0] value);
         saturate = value[23:0];
 endfunction
 
+// A channel value beyond the range of 25 bits saturates whatever tail value it meets, so it is clamped there early.
+function automatic logic signed [24:0] clamp_channel(input logic signed [31:0] value);
+    if (value > 32'sd2097151)
+        clamp_channel = 25'sh0ffffff;
+    else if (value < -32'sd2097152)
+        clamp_channel = {1'b1, 24'd0};
+    else
+        clamp_channel = {value[21:0], 3'd0};
+endfunction
+
 function automatic logic [2:0] slot_step(input logic [2:0] slot, input logic [2:0] step);
     logic [3:0] sum;
     sum = {1'b0, slot} + {1'b0, step};
@@ -185,8 +195,8 @@ logic               begin_a [1:3];
 logic               boundary [1:3];
 logic               finish_word [1:3];
 logic        [7:0]  finish_address [1:3];
-logic signed [31:0] first_a [1:4];
-logic signed [31:0] first_b [1:4];
+logic signed [24:0] first_a [1:4];
+logic signed [24:0] first_b [1:4];
 logic        [23:0] tail_a [1:3];
 logic        [23:0] tail_b [1:3];
 
@@ -198,8 +208,8 @@ always_ff @(posedge drain_clock) begin
     boundary[1] <= straddle;
     finish_word[1] <= finish;
     finish_address[1] <= first_word;
-    first_a[1] <= input_first[31:0];
-    first_b[1] <= input_first[63:32];
+    first_a[1] <= clamp_channel(input_first[31:0]);
+    first_b[1] <= clamp_channel(input_first[63:32]);
     tail_a[1] <= saturate(36'(signed'(input_second[31:0])) <<< 3);
     tail_b[1] <= saturate(36'(signed'(input_second[63:32])) <<< 3);
 
@@ -252,16 +262,21 @@ always_ff @(posedge drain_clock) begin
 end
 
 // Audio values
-logic [23:0] out_a;
-logic [23:0] out_b;
+logic signed [25:0] sum_a;
+logic signed [25:0] sum_b;
+logic        [23:0] out_a;
+logic        [23:0] out_b;
 
 always_ff @(posedge drain_clock) begin
     slot_a[5] <= slot_a[4];
     slot_b[5] <= slot_b[4];
     two[5] <= two[4];
-    out_a <= saturate((36'(first_a[4]) <<< 3) + 36'(signed'(old_a)));
-    out_b <= saturate((36'(first_b[4]) <<< 3) + 36'(signed'(old_b)));
+    sum_a <= 26'(first_a[4]) + 26'(signed'(old_a));
+    sum_b <= 26'(first_b[4]) + 26'(signed'(old_b));
 end
+
+assign out_a = saturate(36'(sum_a));
+assign out_b = saturate(36'(sum_b));
 
 // Audio beat assembly
 logic [119:0] audio_word;
