@@ -114,6 +114,7 @@ logic [7:0]  multiply_base;
 logic [95:0] samples;
 logic [15:0] window_high;
 logic        window_busy;
+logic        operand_valid;
 
 // Context split
 logic        split_valid;
@@ -510,7 +511,6 @@ always_ff @(posedge windowing_clock) begin
 end
 
 // Multiply operands
-logic               operand_valid;
 logic        [8:0]  operand_index;
 logic signed [23:0] left_sample;
 logic signed [23:0] right_sample;

@@ -187,7 +187,7 @@ always_ff @(posedge clk) begin
         stage_valid <= {stage_valid[4:0], drain_valid};
 end
 
-// Stages 1 to 3
+// Stage delays
 logic        [2:0]  slot_a [1:5];
 logic        [2:0]  slot_b [1:5];
 logic               two [1:5];
@@ -213,16 +213,22 @@ always_ff @(posedge drain_clock) begin
     tail_a[1] <= saturate(36'(signed'(input_second[31:0])) <<< 3);
     tail_b[1] <= saturate(36'(signed'(input_second[63:32])) <<< 3);
 
-    for (int i = 2; i <= 3; i++) begin
+    for (int i = 2; i <= 5; i++) begin
         slot_a[i] <= slot_a[i-1];
         slot_b[i] <= slot_b[i-1];
         two[i] <= two[i-1];
+    end
+
+    for (int i = 2; i <= 4; i++) begin
+        first_a[i] <= first_a[i-1];
+        first_b[i] <= first_b[i-1];
+    end
+
+    for (int i = 2; i <= 3; i++) begin
         begin_a[i] <= begin_a[i-1];
         boundary[i] <= boundary[i-1];
         finish_word[i] <= finish_word[i-1];
         finish_address[i] <= finish_address[i-1];
-        first_a[i] <= first_a[i-1];
-        first_b[i] <= first_b[i-1];
         tail_a[i] <= tail_a[i-1];
         tail_b[i] <= tail_b[i-1];
     end
@@ -252,11 +258,6 @@ always_ff @(posedge drain_clock) begin
     if (stage_valid[3])
         tail_word <= second_done;
 
-    slot_a[4] <= slot_a[3];
-    slot_b[4] <= slot_b[3];
-    two[4] <= two[3];
-    first_a[4] <= first_a[3];
-    first_b[4] <= first_b[3];
     old_a <= slot_value(first_base, slot_a[3]);
     old_b <= slot_value(second_base, slot_b[3]);
 end
@@ -268,9 +269,6 @@ logic        [23:0] out_a;
 logic        [23:0] out_b;
 
 always_ff @(posedge drain_clock) begin
-    slot_a[5] <= slot_a[4];
-    slot_b[5] <= slot_b[4];
-    two[5] <= two[4];
     sum_a <= 26'(first_a[4]) + 26'(signed'(old_a));
     sum_b <= 26'(first_b[4]) + 26'(signed'(old_b));
 end

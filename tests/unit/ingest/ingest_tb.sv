@@ -89,7 +89,7 @@ umx_ingest dut (.*, .scan_en (1'b0));
 int beat_count = 0;
 int beat_next = 0;
 
-always_ff @(posedge clk) begin
+always @(posedge clk) begin
     if (reset) begin
         link_valid <= 1'b0;
         beat_next <= 0;
@@ -113,12 +113,12 @@ int job_errors = 0;
 int message_errors = 0;
 
 // The command table lookup takes one register stage
-always_ff @(posedge clk)
+always @(posedge clk)
     header_commanded <= commanded[header_pair];
 
 assign jobs_idle = accepted == finished;
 
-always_ff @(posedge clk) begin
+always @(posedge clk) begin
     if (job_accepted)
         accepted <= accepted + 1;
     if (job_error)
@@ -130,7 +130,7 @@ end
 // Tail memory shadow
 logic [127:0] tail_shadow [256];
 
-always_ff @(posedge clk) begin
+always @(posedge clk) begin
     if (tail_write) begin
         if (tail_free !== 1'b1) begin
             $display("ERROR tail write %0d while the tail memory is in use", tail_address);
@@ -144,7 +144,7 @@ end
 logic d1_start = 1'b0;
 int   readout_timer = 0;
 
-always_ff @(posedge clk) begin
+always @(posedge clk) begin
     if (reset) begin
         tail_free <= 1'b1;
         readout_timer <= 0;
@@ -238,7 +238,7 @@ logic [7:0]  context_delay_address [2];
 int          frame_job = 0;
 int          context_job = 0;
 
-always_ff @(posedge clk) begin
+always @(posedge clk) begin
     frame_delay <= {frame_delay[0], frame_read};
     frame_delay_address[0] <= frame_address;
     frame_delay_address[1] <= frame_delay_address[0];
@@ -283,7 +283,7 @@ logic [7:0] window_delay_address [2];
 
 assign config_busy = busy_timer != 0;
 
-always_ff @(posedge clk) begin
+always @(posedge clk) begin
     window_write <= 1'b0;
     window_read <= 1'b0;
     window_delay <= {window_delay[0], window_read};
@@ -343,7 +343,7 @@ end
 // Frame and context beats come at most one every two cycles
 logic half_rate_accept = 1'b0;
 
-always_ff @(posedge clk) begin
+always @(posedge clk) begin
     half_rate_accept <= link_valid && link_ready && (dut.state == dut.FRAME || dut.state == dut.CONTEXT);
     if (half_rate_accept && link_valid && link_ready) begin
         $display("ERROR section beats in two consecutive cycles");

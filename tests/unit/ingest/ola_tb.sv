@@ -54,7 +54,7 @@ int fifo_count = 0;
 int fifo_peak = 0;
 int pop_weight = 2;
 
-always_ff @(posedge clk) begin
+always @(posedge clk) begin
     if (reset) begin
         fifo_count <= 0;
         out_space <= 6'(FIFO_DEPTH);
@@ -82,7 +82,7 @@ logic [127:0] expected;
 
 assign expected = beats[beat_job_index * 512 + beat_index];
 
-always_ff @(posedge clk) begin
+always @(posedge clk) begin
     if (!reset) begin
         if (beat_valid) begin
             if (beat_data !== expected) begin
@@ -104,7 +104,7 @@ always_ff @(posedge clk) begin
 end
 
 // Port checks
-always_ff @(posedge clk) begin
+always @(posedge clk) begin
     if (!reset) begin
         if (dut.pending && dut.read_active && (dut.word_finished || tail_write)) begin
             $display("ERROR pending tail write lost");
@@ -125,7 +125,7 @@ end
 int jobs_done = 0;
 int done_pulses = 0;
 
-always_ff @(posedge clk)
+always @(posedge clk)
     if (readout_done)
         done_pulses <= done_pulses + 1;
 
