@@ -101,9 +101,8 @@ logic        tail_loaded;
 // Beat register and its section
 logic [127:0] beat;
 logic [7:0]   beat_index;
-logic         frame_beat_last;
-logic         context_beat_last;
-logic         tail_beat_last;
+logic         at_beat_255;
+logic         at_beat_127;
 
 // Windowing pipeline
 logic        window_fetch;
@@ -123,9 +122,8 @@ logic        split_phase;
 assign accept = link_valid & ready;
 assign link_ready = ready;
 
-assign frame_beat_last = beat_count[7:0] == 8'd255;
-assign context_beat_last = beat_count[6:0] == 7'd127;
-assign tail_beat_last = beat_count[7:0] == 8'd255;
+assign at_beat_255 = beat_count[7:0] == 8'd255;
+assign at_beat_127 = beat_count[6:0] == 7'd127;
 
 // Message decoder
 always_ff @(posedge clk) begin
@@ -252,7 +250,7 @@ always_ff @(posedge clk) begin
                 if (accept) begin
                     window_fetch <= 1'b1;
                     beat_count <= beat_count + 16'd1;
-                    if (link_last || frame_beat_last) begin
+                    if (link_last || at_beat_255) begin
                         frame_finishing <= 1'b1;
                         ready <= 1'b0;
                         job_error <= link_last;
@@ -276,7 +274,7 @@ always_ff @(posedge clk) begin
                     split_valid <= 1'b1;
                     split_phase <= 1'b0;
                     beat_count <= beat_count + 16'd1;
-                    if (link_last || context_beat_last) begin
+                    if (link_last || at_beat_127) begin
                         context_finishing <= 1'b1;
                         ready <= 1'b0;
                         job_error <= link_last;
@@ -297,9 +295,9 @@ always_ff @(posedge clk) begin
                 if (accept) begin
                     tail_write <= 1'b1;
                     beat_count <= beat_count + 16'd1;
-                    if (link_last || tail_beat_last) begin
+                    if (link_last || at_beat_255) begin
                         tail_loaded <= 1'b1;
-                        job_error <= link_last != tail_beat_last;
+                        job_error <= link_last != at_beat_255;
                         ready <= !link_last;
                         state <= link_last ? HEADER : DROP;
                     end

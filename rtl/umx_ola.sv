@@ -114,6 +114,7 @@ always_ff @(posedge drain_clock) begin
 end
 
 // Value position
+// The word and slot of a value are counted from the transform's first sample, so the drain must bring every sample of a transform in increasing order.
 logic [7:0] word_pointer;
 logic [2:0] slot_pointer;
 logic [7:0] first_word;
