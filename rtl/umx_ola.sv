@@ -65,7 +65,8 @@ function automatic logic [23:0] saturate(input logic signed [35:0] value);
         saturate = value[23:0];
 endfunction
 
-// A channel value beyond the range of 25 bits saturates whatever tail value it meets, so it is clamped there early.
+// A channel value beyond 25 bits saturates whatever tail value it meets,
+// so it is clamped there a few stages ahead of the add.
 function automatic logic signed [24:0] clamp_channel(input logic signed [31:0] value);
     if (value > 32'sd2097151)
         clamp_channel = 25'sh0ffffff;
@@ -114,7 +115,8 @@ always_ff @(posedge drain_clock) begin
 end
 
 // Value position
-// The word and slot of a value are counted from the transform's first sample, so the drain must bring every sample of a transform in increasing order.
+// The word and slot of a value are counted from the transform's first sample,
+// so the drain must bring every sample of a transform in increasing order.
 logic [7:0] word_pointer;
 logic [2:0] slot_pointer;
 logic [7:0] first_word;
