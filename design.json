@@ -60,9 +60,13 @@
       "+test=workload",
       "+test=config",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=errors",
       "+test=levels",
-      "+test=tones"
+      "+test=tones",
+      "+test=reset",
+      "+test=resetrandom +seed=1",
+      "+test=resetrandom +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
