@@ -136,6 +136,11 @@ module upmixer_tb;
   int    out_moved_total = 0;
   int    done_moved_total = 0;
   int    commands_moved_total = 0;
+  int    releases = 0;
+  int    first_cycle_commands = 0;
+  int    first_cycle_beats = 0;
+  bit    was_in_reset = 1'b0;
+  int    stamps_checked = 0;
   int    failures = 0;
   string first_failure = "";
   bit    run_over = 1'b0;
@@ -160,40 +165,6 @@ module upmixer_tb;
     return scramble(scramble(state));
   endfunction
 
-  // Failure reporting
-  function automatic void note_failure(input string text);
-    if (run_over)
-      return;
-    failures = failures + 1;
-    if (failures == 1)
-      first_failure = text;
-    if (failures <= PRINT_LIMIT)
-      $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, text);
-  endfunction
-
-  // A simulator may run on to the end of the time step after $finish, so
-  // the caller is parked here and later failures are dropped.
-  task automatic finish_run();
-    if (run_over)
-      forever @(posedge clk);
-    run_over = 1'b1;
-    $display("NOTE %0d reset releases, %0d commands and %0d fs_in beats taken in the first cycle after one",
-             releases, first_cycle_commands, first_cycle_beats);
-    $display("SUMMARY test %s: %0d fs_in beats, %0d fs_out beats, %0d reports, %0d commands, %0d cycles, %0d failures",
-             test_name, in_moved_total, out_moved_total, done_moved_total, commands_moved_total, cycle, failures);
-    if (failures == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %s", first_failure);
-    $finish;
-    forever @(posedge clk);
-  endtask
-
-  task automatic abort_run(input string text);
-    note_failure(text);
-    finish_run();
-  endtask
-
   // Cycle count
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -215,11 +186,6 @@ module upmixer_tb;
       reset_seen <= 1'b1;
 
   // Accesses taken in the first cycle after each reset
-  bit was_in_reset = 1'b0;
-  int releases = 0;
-  int first_cycle_commands = 0;
-  int first_cycle_beats = 0;
-
   always @(posedge clk) begin : release_count
     was_in_reset <= in_reset;
     if (reset_seen && was_in_reset && !in_reset) begin
@@ -599,9 +565,10 @@ module upmixer_tb;
       hop_base = stamp[31:16] - 16'(lowest);
     end
 
+    stamps_checked = stamps_checked + 1;
     hop = int'(16'(stamp[31:16] - hop_base));
     if (hop < lowest || hop > highest) begin
-      note_failure($sformatf("report %0d stamp %h: hop count %0d ticks after the first report's, expected %0d to %0d",
+      note_failure($sformatf("report %0d stamp %h: hop count %0d ticks on from reset, expected %0d to %0d",
                              report, stamp, hop, lowest, highest));
       return;
     end
@@ -655,6 +622,41 @@ module upmixer_tb;
       end
     end
   end
+
+  // Failure reporting
+  function automatic void note_failure(input string text);
+    if (run_over)
+      return;
+    failures = failures + 1;
+    if (failures == 1)
+      first_failure = text;
+    if (failures <= PRINT_LIMIT)
+      $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  // A simulator may run on to the end of the time step after $finish, so
+  // the caller is parked here and later failures are dropped.
+  task automatic finish_run();
+    if (run_over)
+      forever @(posedge clk);
+    run_over = 1'b1;
+    $display("NOTE %0d reset releases, %0d commands and %0d fs_in beats taken in the first cycle after one",
+             releases, first_cycle_commands, first_cycle_beats);
+    $display("NOTE %0d report stamps checked against %0d ticks", stamps_checked, tick_count);
+    $display("SUMMARY test %s: %0d fs_in beats, %0d fs_out beats, %0d reports, %0d commands, %0d cycles, %0d failures",
+             test_name, in_moved_total, out_moved_total, done_moved_total, commands_moved_total, cycle, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %s", first_failure);
+    $finish;
+    forever @(posedge clk);
+  endtask
+
+  task automatic abort_run(input string text);
+    note_failure(text);
+    finish_run();
+  endtask
 
   // Watchdog
   int idle_cycles = 0;
