@@ -159,13 +159,12 @@ logic [15:0] hop_count;
 logic [21:0] cycle_count;
 logic [31:0] stamp;
 
-// Reset holds the synchronizer high, so a tick that is already high at the
-// end of reset is not counted as a new hop.
-umx_sync #(
-    .RESET_VALUE (1'b1)
-) u_tick_sync (
+// The synchronizer runs through reset, so nothing but ref_tick reaches its
+// first stage. tick_previous resets high, so a tick that is already high at
+// the end of reset is not counted as a new hop.
+umx_sync u_tick_sync (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (1'b0),
     .data_in  (ref_tick),
     .data_out (tick_synchronized)
 );
