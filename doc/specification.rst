@@ -100,7 +100,9 @@ Windowing
 =========
 
 The windowed point for sample ``n`` (0 to 511) of channel ``c`` is
-``x_c[n] = (s_c[n] * w[n]) >>> 19``. Its magnitude stays below 2**20. The
+``x_c[n] = round_shift(s_c[n] * w[n], 19)``. Its magnitude stays below 2**20.
+Rounding, not flooring, keeps a half-LSB offset out of the lowest bins of quiet
+programme. The
 packed frame point is ``z[n] = x_L[n] + j x_R[n]``. We take the analysis window
 alone, with no synthesis window, so a window whose halves add to about one
 (``w[n] + w[n+256]`` near 65536, such as a Hann window sampled half a sample

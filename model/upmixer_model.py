@@ -206,7 +206,7 @@ def window_coefficients(words):
 
 
 def window_point(left, right, coefficient):
-    return ((left * coefficient) >> 19, (right * coefficient) >> 19)
+    return (round_shift(left * coefficient, 19), round_shift(right * coefficient, 19))
 
 
 def window(frame, coefficients):

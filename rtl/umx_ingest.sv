@@ -535,13 +535,13 @@ always_ff @(posedge windowing_clock) begin
     product_index <= operand_index;
 end
 
-// Sum and scale
+// Sum, round and scale
 logic signed [40:0] left_sum;
 logic signed [40:0] right_sum;
 logic        [63:0] point;
 
-assign left_sum = (41'(left_high) <<< 8) + 41'(left_low);
-assign right_sum = (41'(right_high) <<< 8) + 41'(right_low);
+assign left_sum = (41'(left_high) <<< 8) + 41'(left_low) + 41'sd262144;
+assign right_sum = (41'(right_high) <<< 8) + 41'(right_low) + 41'sd262144;
 
 always_ff @(posedge windowing_clock) begin
     point <= {{11{right_sum[40]}}, right_sum[39:19], {11{left_sum[40]}}, left_sum[39:19]};

@@ -34,8 +34,6 @@ def test_level_sweep_statistics():
         assert row["coherence_error"] <= 2, f"{level} dB: {row}"
 
 
-@pytest.mark.xfail(strict=True, reason="the flooring window shift offsets every point by "
-                   "half an LSB, which moves bins 0 to 5 at -60 and -70 dB")
 def test_level_sweep_from_samples():
     figures = float_reference.level_sweep("samples")
     for level, row in figures.items():
