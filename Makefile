@@ -1,0 +1,97 @@
+# upmixer implementation flow
+
+RUN ?= main
+LANES ?= 2
+THREADS ?= 8
+BUILD := build/flow/$(RUN)
+
+# ASAP7 views
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+VTS := R L SL
+lib_files = $(foreach vt,$(VTS),$(NLDM)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(NLDM)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+MACROS := fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_256x32
+
+export LIB_SLOW := $(call lib_files,SS)
+export LIB_FAST := $(call lib_files,FF)
+export LIB_TYPICAL := $(call lib_files,TT)
+export MACRO_LIBS := $(foreach m,$(MACROS),$(NLDM)/$(m).lib)
+# The layout reads the macros' one view at both corners, the second time from a renamed run-time copy.
+VIEWS := build/flow/views
+export MACRO_LIBS_FAST := $(foreach m,$(MACROS),$(VIEWS)/$(m)_fast.lib)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export PLATFORM_DIR LANES THREADS
+
+# Flops without a scan twin, latches, and the kit's crowded sizes. Synthesis also leaves scan flops
+# and clock gates to the scan swap and the RTL's own gates.
+export LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+export SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF* ICG*
+
+# The RTL without the macros' simulation models, which synthesis takes from Liberty
+RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+STAMP := python3 flow/stamp.py
+
+.PHONY: all synth floorplan grid scan place cts early check sizing equiv clean FORCE
+all: cts
+
+include tools/tools.mk
+
+$(VIEWS)/%_fast.lib: $(NLDM)/%.lib
+	@mkdir -p $(VIEWS)
+	sed 's/^library *( *$*/library ($*_fast/' $< > $@
+
+# Stage inputs by content
+.SECONDEXPANSION:
+$(BUILD)/%.inputs: FORCE $$(INPUTS_$$*)
+	@mkdir -p $(BUILD)
+	@$(STAMP) $@ $(INPUTS_$*) -- LANES=$(LANES)
+
+INPUTS_1_synth = design.json $(RTL) constraints/func.sdc tools/synth.tcl
+INPUTS_2_floorplan = $(BUILD)/1_synth.v $(MACRO_LIBS_FAST) flow/settings.tcl flow/floorplan.py flow/pins.py flow/floorplan.tcl constraints/func.sdc
+INPUTS_3_grid = $(BUILD)/2_floorplan.odb flow/grid.tcl
+INPUTS_4_scan = $(BUILD)/3_grid.odb flow/scan_swap.tcl
+INPUTS_5_place = $(BUILD)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl
+INPUTS_6_cts = $(BUILD)/5_place.odb flow/cts.tcl
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+grid: $(BUILD)/3_grid.odb
+scan: $(BUILD)/4_scan.odb
+place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs
+	python3 flow/floorplan.py --netlist $(BUILD)/1_synth.v --out $(BUILD)/2_floorplan_plan
+	python3 flow/pins.py --netlist $(BUILD)/1_synth.v --plan $(BUILD)/2_floorplan_plan.json --out $(BUILD)/2_floorplan_pins.tcl
+	$(call pnr,2_floorplan,flow/floorplan.tcl)
+
+$(BUILD)/3_grid.odb: $(BUILD)/3_grid.inputs
+	$(call pnr,3_grid,flow/grid.tcl)
+
+$(BUILD)/4_scan.odb: $(BUILD)/4_scan.inputs
+	$(call pnr,4_scan,flow/scan_swap.tcl)
+
+$(BUILD)/5_place.odb: $(BUILD)/5_place.inputs
+	$(call pnr,5_place,flow/place.tcl)
+
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
+	$(call pnr,6_cts,flow/cts.tcl)
+
+# Checks on the placed design
+check: $(BUILD)/5_place.odb
+	python3 flow/check_floorplan.py --def $(BUILD)/5_place.def --scan-def $(BUILD)/4_scan.def \
+		--plan $(BUILD)/2_floorplan_plan.json --settings flow/floorplan.tcl --report $(BUILD)/5_place_check.txt
+
+early: $(BUILD)/5_place.odb
+	signoff run signoff/upmixer.toml --early $(BUILD)/5_place.def --out $(BUILD)/early
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,27 @@
+# Views, corners and constraints shared by the layout stages
+
+define_corners slow fast
+foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)] {
+    read_liberty -corner fast $lib
+}
+
+proc read_constraints {} {
+    read_sdc constraints/func.sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
+proc open_stage {previous} {
+    read_db $::env(BUILD)/$previous.odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    write_db $::env(BUILD)/$stage.odb
+    write_def $::env(BUILD)/$stage.def
+}
