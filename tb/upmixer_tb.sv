@@ -145,7 +145,6 @@ module upmixer_tb;
   string first_failure = "";
   bit    run_over = 1'b0;
   int    lanes_read = 0;
-  int    revision_read = 0;
   longint cycle = 0;
 
   // Random numbers
@@ -312,7 +311,6 @@ module upmixer_tb;
   int     out_position = 0;
   int     out_message_beat = 0;
   logic [3:0] out_message_type = 4'h0;
-  logic [7:0] out_message_pair = 8'h00;
   int     results_done = 0;
   longint result_cycle [REPORT_LIMIT];
   int     out_stall = 0;
@@ -505,17 +503,14 @@ module upmixer_tb;
       got = {fs_out_last, fs_out_data};
       beat = out_message_beat;
       kind = (beat == 0) ? fs_out_data[127:124] : out_message_type;
-      if (beat == 0) begin
+      if (beat == 0)
         out_message_type <= fs_out_data[127:124];
-        out_message_pair <= fs_out_data[7:0];
-      end
 
       if (out_position >= out_count) begin
         note_failure($sformatf("fs_out beat %0d beyond the %0d expected: got %h", out_position, out_count, got));
       end else begin
         expected = out_beat[out_position];
         if (out_kind[out_position] == KIND_CAPABILITY) begin
-          revision_read <= int'(fs_out_data[3:0]);
           lanes_read <= int'(fs_out_data[7:4]);
           if (fs_out_last !== expected[128] || fs_out_data[127:32] !== 96'h0 || fs_out_data[15:8] !== 8'h01 ||
               !(fs_out_data[3:0] inside {4'hA, 4'hB}) || !(fs_out_data[7:4] inside {4'h1, 4'h2}))
@@ -709,7 +704,6 @@ module upmixer_tb;
     done_count = 0;
   endfunction
 
-  // A job header is a beat at a message start with type 1.
   function automatic void program_index();
     bit at_start;
     int next;
