@@ -540,3 +540,27 @@ simulation models of the four macros follow their LEF pins. A single-port
 model reads the old word when it writes (the read data of a write cycle is the
 word before the write) and a two-port model returns the old word when a read
 and a write of one address meet in a cycle. The schedule relies on neither.
+
+Revision B
+==========
+
+Revision B adds transient-aware smoothing in the same outline and pins. It is
+built from revision A's frozen RTL by the patches in ``eco/``. A bin is
+transient when either channel's instantaneous power exceeds its hop-smoothed
+power from the incoming context by the programmed ratio::
+
+    flag = k != 0 and (Ill > (S_old_ll << k) or Irr > (S_old_rr << k))
+
+where ``k`` is the transient ratio register (bits 3:0), so the ratio is
+``2**k``, and the comparison is made without overflow. With ``k = 0`` the
+detector is off and revision B is bit-exact to revision A. For a flagged bin:
+
+* the hop smoothing of all four statistics uses the fast-attack shift
+  (register bits 3:0) in place of the hop shift;
+* the cross-bin recursion restarts, ``Q[k] = S[k]``;
+* the flag is stored in bit 63 of the bin statistics word, and the steering
+  sets ``gs`` to the surround floor (register bits 9:0) for both surrounds.
+
+Bin 256 takes bin 255's flag with its statistics. The capability register
+reads revision 0xB, and the three revision B registers read back what was
+written.
