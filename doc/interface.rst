@@ -189,9 +189,9 @@ Address      Register                Reset         Bits
 0x102        hop shift ``a``         2             3:0
 0x103        cross-bin shift ``b``   2             2:0
 0x104        decorrelation seeds     0xA75B1135    left add 7:0, left mul 15:8, right add 23:16, right mul 31:24
-0x105        transient ratio         0             revision B; reads 0 in revision A
-0x106        fast-attack shift       0             revision B; reads 0 in revision A
-0x107        surround floor          0             revision B; reads 0 in revision A
+0x105        transient ratio ``k``   0             3:0, ratio ``2**k``, 0 is off; revision B, reads 0 in A
+0x106        fast-attack shift       0             3:0; revision B, reads 0 in A
+0x107        surround floor          0             9:0; revision B, reads 0 in A
 0x120-0x13F  pan curve, index 0-31   formula       ``pc`` 9:0, ``pl`` 19:10, ``pr`` 29:20
 0x140-0x14F  coherence curve 0-15    formula       ``cf`` 9:0, ``cs`` 19:10
 ===========  ======================  ============  ===================================
