@@ -1,0 +1,232 @@
+--- a/tb/upmixer_tb.sv
++++ b/tb/upmixer_tb.sv
+@@ -145,6 +145,7 @@
+   string first_failure = "";
+   bit    run_over = 1'b0;
+   int    lanes_read = 0;
++  logic [3:0] expected_revision = 4'h0;
+   longint cycle = 0;
+ 
+   // Random numbers
+@@ -513,8 +514,8 @@
+         if (out_kind[out_position] == KIND_CAPABILITY) begin
+           lanes_read <= int'(fs_out_data[7:4]);
+           if (fs_out_last !== expected[128] || fs_out_data[127:32] !== 96'h0 || fs_out_data[15:8] !== 8'h01 ||
+-              !(fs_out_data[3:0] inside {4'hA, 4'hB}) || !(fs_out_data[7:4] inside {4'h1, 4'h2}))
+-            note_failure($sformatf("capability word %h: expected version 1, revision A or B, 1 or 2 lanes", got));
++              fs_out_data[3:0] !== expected_revision || !(fs_out_data[7:4] inside {4'h1, 4'h2}))
++            note_failure($sformatf("capability word %h: expected version 1, revision %h, 1 or 2 lanes", got, expected_revision));
+         end else if (got !== expected[128:0]) begin
+           note_failure($sformatf("fs_out beat %0d (%s of a type %0d message): expected %h, got %h",
+                                  out_position, section_name(kind, beat), kind, expected[128:0], got));
+@@ -778,7 +779,8 @@
+ 
+   // Case description
+   // Each line of case.txt names a message of fs_in.hex by its first beat and
+-  // beat count, or a command sent before the job that starts at a beat.
++  // beat count, or a command sent before the job that starts at a beat. The
++  // first line names the revision that the vectors were made for.
+   task automatic check_message(input string path, input int line_number, input string word,
+                                input int first, input int position, input int count, input int pair);
+     logic [3:0] kind;
+@@ -814,6 +816,7 @@
+     int    length;
+     int    pair;
+     int    covered;
++    logic [3:0] revision;
+ 
+     base = {"tests/cases/", folder, "/", prefix};
+ 
+@@ -832,6 +835,7 @@
+     handle = $fopen(path, "r");
+     line_number = 0;
+     covered = 0;
++    revision = 4'h0;
+     while ($fgets(line, handle) != 0) begin
+       line_number = line_number + 1;
+       word = "";
+@@ -841,7 +845,10 @@
+       void'($sscanf(line, "%s %d %d %d", word, position, length, pair));
+       if (word == "")
+         continue;
+-      if (word == "command") begin
++      if (word == "revision") begin
++        if (line_number != 1 || $sscanf(line, "%s %h", word, revision) != 2 || !(revision inside {4'hA, 4'hB}))
++          abort_run($sformatf("%s line %0d: not understood", path, line_number));
++      end else if (word == "command") begin
+         if (length != 0 || pair < 0 || pair > 255 || position < 0 || first + position >= in_count ||
+             in_beat[first + position][127:124] != TYPE_JOB || int'(in_beat[first + position][7:0]) != pair)
+           abort_run($sformatf("%s line %0d: command is not followed by a job of pair %0d", path, line_number, pair));
+@@ -860,6 +867,9 @@
+       end
+     end
+     $fclose(handle);
++    if (revision == 4'h0)
++      abort_run($sformatf("%s names no revision", path));
++    expected_revision = revision;
+     if (covered != count)
+       abort_run($sformatf("%s describes %0d of the %0d beats of fs_in.hex", path, covered, count));
+     program_index();
+@@ -1118,6 +1128,7 @@
+       "errors":       run_errors();
+       "levels":       run_plain("levels");
+       "tones":        run_plain("tones");
++      "transient":    run_plain("transient");
+       "reset":        run_reset();
+       "resetrandom":  run_reset_random();
+       default:        abort_run($sformatf("unknown test '%s'", test_name));
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -55,7 +55,8 @@
+                              the last tick divided by 64. Both allow for the
+                              synchronizer and for a stamp taken up to 12
+                              cycles after the last result beat.
+-Capability word              Version 1, revision A or B, 1 or 2 lanes.
++Capability word              Version 1, the revision named in ``case.txt``,
++                             1 or 2 lanes.
+ Reset window                 ``fs_in_ready``, ``job_cmd_ready``,
+                              ``fs_out_valid`` and ``job_done_valid`` are low
+                              at every clock edge from the fifth after
+@@ -73,9 +74,10 @@
+                              waits for something, or a run passes 400,000
+                              cycles.
+ Vectors                      A missing file, a line that is not a beat or a
+-                             report, an empty ``fs_in.hex``, or a
+-                             ``case.txt`` line that does not match its
+-                             message in ``fs_in.hex`` fails the run.
++                             report, an empty ``fs_in.hex``, a ``case.txt``
++                             that names no revision, or a ``case.txt`` line
++                             that does not match its message in
++                             ``fs_in.hex`` fails the run.
+ ===========================  ================================================
+ 
+ The internal reset is taken to act from the fifth edge that samples ``rst_n``
+@@ -101,6 +103,7 @@
+ ``+test=errors``                         errors      Reports are held while the unknown messages pass.
+ ``+test=levels``                         levels      No stalls.
+ ``+test=tones``                          tones       No stalls.
++``+test=transient``                      transient   No stalls. The transient detector on two pairs.
+ ``+test=reset``                          reset       Four resets of the minimum 8 cycles during segment 0:
+                                                      with the job's frame in and the engine running, with
+                                                      an ``fs_in`` beat waiting for ready, with an
+--- a/design.json
++++ b/design.json
+@@ -66,7 +66,8 @@
+       "+test=tones",
+       "+test=reset",
+       "+test=resetrandom +seed=1",
+-      "+test=resetrandom +seed=2"
++      "+test=resetrandom +seed=2",
++      "+test=transient"
+     ]
+   },
+   "spec": "doc/specification.rst",
+--- a/tests/unit/stats/make_vectors.py
++++ b/tests/unit/stats/make_vectors.py
+@@ -74,6 +74,21 @@
+     loud.bin_shift = 0
+     yield "loud noise", window, noise_frame(rng, 24), first.context_words, loud, True
+ 
++    # tones jumping out of a quiet context, with the transient detector on
++    jump = random_config(rng)
++    jump.transient_ratio = 3
++    jump.attack_shift = 1
++    jump.surround_floor = 700
++    quiet = model.run_job(model.window(tone_frame(rng, 1 << 12), window), zero_context, [0] * model.WORDS, jump)
++    yield "transient tones", window, tone_frame(rng, 1 << 16), quiet.context_words, jump, True
++
++    # the largest ratio against stored words of every exponent, where the threshold needs 78 bits
++    wide = random_config(rng)
++    wide.transient_ratio = 15
++    wide.attack_shift = 15
++    wide.surround_floor = 1
++    yield "transient wide", window, noise_frame(rng, 24), random_context, wide, False
++
+ 
+ def config_line(config):
+     pan = 0
+@@ -83,7 +98,8 @@
+     for i, entry in enumerate(config.coherence_curve):
+         coherence |= model.coherence_word(entry) << (20 * i)
+     value = config.hop_shift | (config.bin_shift << 4) | (config.seeds << 8) | (pan << 40) | (coherence << 1000)
+-    return f"{value:0330x}"
++    value |= (config.transient_ratio << 1320) | (config.attack_shift << 1324) | (config.surround_floor << 1328)
++    return f"{value:0335x}"
+ 
+ 
+ def corrupt(path):
+--- a/tests/unit/stats/stats_tb.sv
++++ b/tests/unit/stats/stats_tb.sv
+@@ -5,7 +5,7 @@
+ int spectrum_latency = 17;
+ int beat_latency     = 7;
+ localparam int MAX_CYCLES       = 8192;
+-localparam int MAX_BINS         = 4096;
++localparam int MAX_BINS         = 8192;
+ localparam int MAX_JOBS         = 16;
+ 
+ logic clk = 1'b0;
+@@ -15,7 +15,7 @@
+ 
+ // Vectors
+ logic [207:0]  stimulus [0:MAX_CYCLES-1];
+-logic [1319:0] configs [0:MAX_JOBS-1];
++logic [1339:0] configs [0:MAX_JOBS-1];
+ logic [127:0]  beats [0:MAX_BINS-1];
+ logic [191:0]  steers [0:MAX_BINS-1];
+ logic [259:0]  spectra [0:MAX_BINS-1];
+@@ -26,7 +26,7 @@
+ string         folder;
+ 
+ // Unit inputs
+-logic [1319:0] config_word;
++logic [1339:0] config_word;
+ logic [207:0]  line;
+ logic         pass_valid;
+ logic         pass_second;
+@@ -66,6 +66,8 @@
+     .scan_en            (1'b0),
+     .hop_shift          (config_word[3:0]),
+     .bin_shift          (config_word[6:4]),
++    .transient_ratio    (config_word[1323:1320]),
++    .attack_shift       (config_word[1327:1324]),
+     .pass_valid         (pass_valid),
+     .pass_second        (pass_second),
+     .pass_bin           (pass_bin),
+@@ -89,6 +91,7 @@
+     .seeds           (config_word[39:8]),
+     .pan_curve       (config_word[999:40]),
+     .coherence_curve (config_word[1319:1000]),
++    .surround_floor  (config_word[1337:1328]),
+     .steer_valid     (steer_valid),
+     .steer_second    (steer_second),
+     .steer_bin       (steer_bin),
+--- a/tests/unit/io/config_tb.sv
++++ b/tests/unit/io/config_tb.sv
+@@ -36,7 +36,7 @@
+ logic [31:0]  seeds;
+ logic [959:0] pan_curve;
+ logic [319:0] coherence_curve;
+-logic [31:0]  transient_ratio;
++logic [3:0]   transient_ratio;
+ logic [3:0]   attack_shift;
+ logic [9:0]   surround_floor;
+ logic         fs_out_valid;
+@@ -163,7 +163,7 @@
+         16'h0102: return 32'h0000000F;
+         16'h0103: return 32'h00000007;
+         16'h0104: return 32'hFFFFFFFF;
+-        16'h0105: return (REVISION == 4'hB) ? 32'hFFFFFFFF : 32'd0;
++        16'h0105: return (REVISION == 4'hB) ? 32'h0000000F : 32'd0;
+         16'h0106: return (REVISION == 4'hB) ? 32'h0000000F : 32'd0;
+         16'h0107: return (REVISION == 4'hB) ? 32'h000003FF : 32'd0;
+         default: begin
+@@ -280,7 +280,7 @@
+         coherence[20*c +: 20] = model_read(16'h0140 + 16'(c))[19:0];
+     if (hop_shift !== model_read(16'h0102)[3:0] || bin_shift !== model_read(16'h0103)[2:0]
+             || seeds !== model_read(16'h0104) || pan_curve !== pan || coherence_curve !== coherence
+-            || transient_ratio !== model_read(16'h0105) || attack_shift !== model_read(16'h0106)[3:0]
++            || transient_ratio !== model_read(16'h0105)[3:0] || attack_shift !== model_read(16'h0106)[3:0]
+             || surround_floor !== model_read(16'h0107)[9:0]) begin
+         errors++;
+         $display("ERROR register outputs differ from the model at cycle %0d", cycle);
