@@ -1,15 +1,17 @@
 #!/bin/sh
-# Builds the revision B source tree from the frozen tree and the patches in eco/
+# Builds the revision B tree from the frozen tree and the patches in eco/
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/revb/src}
+sources="rtl tb model tests doc signoff constraints flow tools Makefile design.json"
 
-# Fresh copy of the frozen tree
-rm -rf "$out"
+# Fresh sources, leaving the tree's own build folder in place
 mkdir -p "$out"
+for entry in $sources; do
+    rm -rf "$out/$entry"
+done
 cd "$root"
-tar -cf - --exclude=__pycache__ --exclude=.pytest_cache \
-    rtl tb model tests doc signoff constraints flow design.json | tar -xf - -C "$out"
+tar -cf - --exclude=__pycache__ --exclude=.pytest_cache $sources | tar -xf - -C "$out"
 
 # Patches
 for name in rtl model tb; do

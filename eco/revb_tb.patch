@@ -155,6 +155,16 @@
  
  
  def corrupt(path):
+@@ -125,6 +141,9 @@
+                     idle(job, rng.randrange(1, 4))
+                 front, back = model.pass_points(X, k)
+                 word = context[k] if (second == 0 and k < model.HALF) else rng.getrandbits(64)
++                if second == 0 and k == model.HALF and config.transient_ratio:
++                    # bin 256 must take bin 255's flag, so its own context word would give the other one
++                    word = (1 << 64) - 1 if entry.bin_word >> 63 else 0
+                 stimulus.append((job, 1, second, k, model.pack_point(front), model.pack_point(back), word))
+ 
+                 steer.append((entry.bin_word, model.pack_point(entry.left), model.pack_point(entry.right)))
 --- a/tests/unit/stats/stats_tb.sv
 +++ b/tests/unit/stats/stats_tb.sv
 @@ -5,7 +5,7 @@
