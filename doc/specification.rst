@@ -516,7 +516,7 @@ the window memory in the ingest through ``window_write``, ``window_read``,
 which reads ``window_read_data[31:0]`` back two cycles later. The configuration
 unit drives ``hop_shift[3:0]``, ``bin_shift[2:0]``, ``seeds[31:0]``,
 ``pan_curve[959:0]`` (30 bits an index, index 0 in the low bits),
-``coherence_curve[319:0]`` (20 bits an index), ``transient_ratio[31:0]``,
+``coherence_curve[319:0]`` (20 bits an index), ``transient_ratio[3:0]``,
 ``attack_shift[3:0]`` and ``surround_floor[9:0]``. The ingest pulses
 ``message_error`` for each message that the error counter counts.
 
