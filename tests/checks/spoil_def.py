@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Spoiled copy of a DEF, to see each target check fail once."""
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=["slvt", "outline", "pin_moved", "pin_layer", "pin_dropped"])
+    parser.add_argument("source")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    text = open(args.source).read()
+    if args.fault == "slvt":
+        # Every RVT cell becomes SLVT.
+        text, count = re.subn(r"(_ASAP7_75t_)R\b", r"\1SL", text)
+    elif args.fault == "outline":
+        # A square die of the old height
+        text, count = re.subn(r"DIEAREA \( (\S+) (\S+) \) \( \S+ (\S+) \)", r"DIEAREA ( \1 \2 ) ( \3 \3 )", text)
+    else:
+        start = text.index("\nPINS ")
+        entry = re.compile(r"- fs_in_data\[5\] .*?;", re.S)
+        match = entry.search(text, start)
+        if match is None:
+            sys.exit("no pin fs_in_data[5]")
+        pin = match.group(0)
+        if args.fault == "pin_moved":
+            spoiled = re.sub(r"(FIXED|PLACED) \( (\d+) ", lambda m: f"{m.group(1)} ( {int(m.group(2)) + 1} ", pin)
+        elif args.fault == "pin_layer":
+            spoiled = re.sub(r"LAYER M(\d)", lambda m: f"LAYER M{int(m.group(1)) + 1}", pin)
+        else:
+            spoiled = ""
+        text = text[:match.start()] + spoiled + text[match.end():]
+        count = int(spoiled != pin)
+    if count == 0:
+        sys.exit(f"{args.fault}: nothing to spoil in {args.source}")
+    open(args.output, "w").write(text)
+    print(f"{args.output}: {args.fault}, {count} changes")
+
+
+if __name__ == "__main__":
+    main()
