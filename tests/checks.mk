@@ -16,7 +16,7 @@ PINS_REVISION ?= build/flow/revb/8_finish.def
 .PHONY: scan-check scan-check-final xprop-rtl xprop-check targets-check pins-check verif-selftest
 
 # Scan shift
-SCAN_CHECK = python3 tests/scan/scan_check.py --chains $(BUILD)/5_place_chains.txt \
+SCAN_CHECK = python3 -B tests/scan/scan_check.py --chains $(BUILD)/5_place_chains.txt \
 	--models $(CELL_MODELS) --macros $(MACRO_MODELS) --simulator $(SIMULATE)
 
 scan-check: $(BUILD)/5_place.odb
@@ -26,8 +26,8 @@ scan-check-final: $(BUILD)/8_finish.odb
 	$(SCAN_CHECK) --netlist $(BUILD)/8_finish.v --out $(VERIF)/scan/8_finish
 
 # Four-state reset
-XPROP_RTL = python3 tests/xprop/xprop_check.py --models $(GATE_MODEL) --simulator $(SIMULATE)
-XPROP_NETLIST = python3 tests/xprop/xprop_check.py --models $(CELL_MODELS) --macros $(MACRO_MODELS) \
+XPROP_RTL = python3 -B tests/xprop/xprop_check.py --models $(GATE_MODEL) --simulator $(SIMULATE)
+XPROP_NETLIST = python3 -B tests/xprop/xprop_check.py --models $(CELL_MODELS) --macros $(MACRO_MODELS) \
 	--simulator $(SIMULATE)
 
 xprop-rtl:
@@ -42,12 +42,12 @@ xprop-check: $(BUILD)/5_place.odb
 # Targets that sign-off does not measure
 targets-check: $(BUILD)/8_finish.odb
 	@status=0; \
-	python3 tests/checks/slvt_share.py $(BUILD)/8_finish.def || status=1; \
-	python3 tests/checks/aspect_ratio.py $(BUILD)/8_finish.def || status=1; \
+	python3 -B tests/checks/slvt_share.py $(BUILD)/8_finish.def || status=1; \
+	python3 -B tests/checks/aspect_ratio.py $(BUILD)/8_finish.def || status=1; \
 	exit $$status
 
 pins-check:
-	python3 tests/checks/compare_pins.py $(PINS_REFERENCE) $(PINS_REVISION)
+	python3 -B tests/checks/compare_pins.py $(PINS_REFERENCE) $(PINS_REVISION)
 
 # Each check once on a spoiled input, which it must fail with the message named
 SPOILED := $(VERIF)/spoiled
@@ -63,16 +63,16 @@ endef
 
 verif-selftest: $(BUILD)/5_place.odb
 	@mkdir -p $(SPOILED)
-	python3 tests/scan/break_chain.py $(BUILD)/5_place.v $(BUILD)/5_place_chains.txt $(SPOILED)/swapped.v
+	python3 -B tests/scan/break_chain.py $(BUILD)/5_place.v $(BUILD)/5_place_chains.txt $(SPOILED)/swapped.v
 	$(call expect_failure,two scan inputs swapped,$(SCAN_CHECK) --netlist $(SPOILED)/swapped.v --out $(SPOILED)/scan,SCAN FAIL 2 of 16 chains broken)
-	python3 tests/xprop/drop_line.py rtl/umx_link_out.sv "slot_valid[0] <= 1'b0;" $(SPOILED)/umx_link_out.sv
+	python3 -B tests/xprop/drop_line.py rtl/umx_link_out.sv "slot_valid[0] <= 1'b0;" $(SPOILED)/umx_link_out.sv
 	$(call expect_failure,output valid without reset,$(XPROP_RTL) --replace rtl/umx_link_out.sv $(SPOILED)/umx_link_out.sv --out $(SPOILED)/xprop,fs_out_valid not low in reset)
 	for fault in slvt outline pin_moved pin_layer pin_dropped; do \
-		python3 tests/checks/spoil_def.py $$fault $(BUILD)/5_place.def $(SPOILED)/$$fault.def || exit 1; \
+		python3 -B tests/checks/spoil_def.py $$fault $(BUILD)/5_place.def $(SPOILED)/$$fault.def || exit 1; \
 	done
-	$(call expect_failure,every RVT cell made SLVT,python3 tests/checks/slvt_share.py $(SPOILED)/slvt.def,SLVT FAIL)
-	$(call expect_failure,square die,python3 tests/checks/aspect_ratio.py $(SPOILED)/outline.def,ASPECT FAIL)
-	$(call expect_failure,pin moved,python3 tests/checks/compare_pins.py $(BUILD)/5_place.def $(SPOILED)/pin_moved.def,PINS FAIL)
-	$(call expect_failure,pin on another layer,python3 tests/checks/compare_pins.py $(BUILD)/5_place.def $(SPOILED)/pin_layer.def,PINS FAIL)
-	$(call expect_failure,pin dropped,python3 tests/checks/compare_pins.py $(BUILD)/5_place.def $(SPOILED)/pin_dropped.def,PINS FAIL)
+	$(call expect_failure,every RVT cell made SLVT,python3 -B tests/checks/slvt_share.py $(SPOILED)/slvt.def,SLVT FAIL)
+	$(call expect_failure,square die,python3 -B tests/checks/aspect_ratio.py $(SPOILED)/outline.def,ASPECT FAIL)
+	$(call expect_failure,pin moved,python3 -B tests/checks/compare_pins.py $(BUILD)/5_place.def $(SPOILED)/pin_moved.def,PINS FAIL)
+	$(call expect_failure,pin on another layer,python3 -B tests/checks/compare_pins.py $(BUILD)/5_place.def $(SPOILED)/pin_layer.def,PINS FAIL)
+	$(call expect_failure,pin dropped,python3 -B tests/checks/compare_pins.py $(BUILD)/5_place.def $(SPOILED)/pin_dropped.def,PINS FAIL)
 	@echo "SELFTEST PASS every check failed on its spoiled input"
