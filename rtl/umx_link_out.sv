@@ -82,9 +82,18 @@ assign head_waits = fifo_last[read_pointer] & fifo_job[read_pointer] & ~report_s
 assign fifo_pop   = (count != 5'd0) & ~slot_valid[slot_write] & ~head_waits;
 assign accept     = fs_out_valid & fs_out_ready;
 
+// The last flag drives a pin, so it is reset like the valid flag.
+always_ff @(posedge clk) begin
+    if (port_reset) begin
+        slot_last[0] <= 1'b0;
+        slot_last[1] <= 1'b0;
+    end else if (fifo_pop) begin
+        slot_last[slot_write] <= fifo_last[read_pointer];
+    end
+end
+
 always_ff @(posedge clk) begin
     if (fifo_pop) begin
-        slot_last[slot_write] <= fifo_last[read_pointer];
         slot_job[slot_write]  <= fifo_job[read_pointer];
         slot_data[slot_write] <= fifo_data[read_pointer];
     end
