@@ -106,7 +106,9 @@ always @(negedge clk) begin
             fail("job_cmd_ready unknown");
         if ($isunknown(job_done_valid))
             fail("job_done_valid unknown");
-        if ($isunknown(scan_out))
+        // In a stitched netlist scan_out shows the last flop of a chain, which holds
+        // datapath state without a reset, so it is a test output and not checked here.
+        if (!stitched && $isunknown(scan_out))
             fail("scan_out unknown", $sformatf("%b", scan_out));
     end
 
