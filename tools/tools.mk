@@ -16,11 +16,12 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
 # --no-guess stops a stage at a constraint that matches nothing or a setting that is guessed. Let pass:
 # STA-1122, the kit's fast RVT library times XOR and XNOR cells by other arcs than the slow one,
 # STA-9764, the synchronizers' first stages, which place.tcl checks itself, and
-# STA-1556, raised by laypnr's own end-of-run checks, which name no corner.
+# STA-1556, raised by laypnr's own end-of-run checks, which name no corner, and
+# DRT-9890, the kit's density rules for M5 and Pad, which the router does not hold; DRC judges them.
 define pnr
 	@mkdir -p $(BUILD)/logs
 	BUILD=$(BUILD) STAGE=$(1) STAGE_SCRIPT=$(2) $(PNR_TOOL) -exit -no_init -threads $(THREADS) \
-		--no-guess --allow STA-1122,STA-9764,STA-1556 --run-record $(BUILD)/logs/$(1).record.json \
+		--no-guess --allow STA-1122,STA-9764,STA-1556,DRT-9890 --run-record $(BUILD)/logs/$(1).record.json \
 		-log $(BUILD)/logs/$(1).log tools/stage.tcl > /dev/null \
 		|| (grep -E 'ERROR|Error|^Check' $(BUILD)/logs/$(1).log | tail -20; exit 1)
 endef
