@@ -39,8 +39,8 @@ export SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF* ICG*
 RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 STAMP := python3 flow/stamp.py
 
-.PHONY: all synth floorplan grid scan place cts early check sizing equiv clean FORCE
-all: cts
+.PHONY: all synth floorplan grid scan place cts route finish early check picture test sizing equiv clean FORCE
+all: finish
 
 include tools/tools.mk
 
@@ -54,12 +54,15 @@ $(BUILD)/%.inputs: FORCE $$(INPUTS_$$*)
 	@mkdir -p $(BUILD)
 	@$(STAMP) $@ $(INPUTS_$*) -- LANES=$(LANES)
 
+LAYOUT := flow/settings.tcl constraints/func.sdc tools/stage.tcl $(MACRO_LIBS_FAST)
 INPUTS_1_synth = design.json $(RTL) constraints/func.sdc tools/synth.tcl
-INPUTS_2_floorplan = $(BUILD)/1_synth.v $(MACRO_LIBS_FAST) flow/settings.tcl flow/floorplan.py flow/pins.py flow/floorplan.tcl constraints/func.sdc
-INPUTS_3_grid = $(BUILD)/2_floorplan.odb flow/grid.tcl
-INPUTS_4_scan = $(BUILD)/3_grid.odb flow/scan_swap.tcl
-INPUTS_5_place = $(BUILD)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl
-INPUTS_6_cts = $(BUILD)/5_place.odb flow/cts.tcl
+INPUTS_2_floorplan = $(BUILD)/1_synth.v $(LAYOUT) flow/floorplan.py flow/pins.py flow/floorplan.tcl
+INPUTS_3_grid = $(BUILD)/2_floorplan.odb $(LAYOUT) flow/grid.tcl
+INPUTS_4_scan = $(BUILD)/3_grid.odb $(LAYOUT) flow/scan_swap.tcl
+INPUTS_5_place = $(BUILD)/4_scan.odb $(LAYOUT) flow/place.tcl flow/scan_stitch.tcl
+INPUTS_6_cts = $(BUILD)/5_place.odb $(LAYOUT) flow/cts.tcl
+INPUTS_7_route = $(BUILD)/6_cts.odb $(LAYOUT) flow/route.tcl
+INPUTS_8_finish = $(BUILD)/7_route.odb $(LAYOUT) flow/finish.tcl flow/merge_gds.py
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -67,6 +70,8 @@ grid: $(BUILD)/3_grid.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+finish: $(BUILD)/8_finish.odb
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs
 	python3 flow/floorplan.py --netlist $(BUILD)/1_synth.v --out $(BUILD)/2_floorplan_plan
@@ -85,13 +90,30 @@ $(BUILD)/5_place.odb: $(BUILD)/5_place.inputs
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
 	$(call pnr,6_cts,flow/cts.tcl)
 
+$(BUILD)/7_route.odb: $(BUILD)/7_route.inputs
+	$(call pnr,7_route,flow/route.tcl)
+
+$(BUILD)/8_finish.odb: $(BUILD)/8_finish.inputs
+	$(call pnr,8_finish,flow/finish.tcl)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/8_finish.def $(BUILD)/8_finish.gds
+
 # Checks on the placed design
 check: $(BUILD)/5_place.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/5_place.def --scan-def $(BUILD)/4_scan.def \
-		--plan $(BUILD)/2_floorplan_plan.json --settings flow/floorplan.tcl --report $(BUILD)/5_place_check.txt
+		--plan $(BUILD)/2_floorplan_plan.json --settings flow/settings.tcl --report $(BUILD)/5_place_check.txt
 
 early: $(BUILD)/5_place.odb
 	signoff run signoff/upmixer.toml --early $(BUILD)/5_place.def --out $(BUILD)/early
+
+picture: $(BUILD)/8_finish.odb
+	PICTURE_DEF=$(BUILD)/8_finish.def PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# Model tests and unit testbenches
+test:
+	python3 -m pytest -q tests
+	@ls tests/unit/*/run.sh > /dev/null
+	@for script in tests/unit/*/run.sh; do echo "$$script"; sh $$script || exit 1; done
 
 clean:
 	rm -rf $(BUILD)

@@ -14,29 +14,36 @@ UTILIZATION = 0.49
 ASPECT = 1.4
 CORE_MARGIN = 2.16
 HALO = 1.08
+STACK_GAP = 0.48
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
+PIN_CLEARANCE = 0.018
 
 # Columns from west to east. A channel's width is its share of what the macro columns leave.
 # Each stack lists its macros from south to north as (instance, orientation, offset east of the column's west edge).
-# R0 puts a macro's pins on its west edge, MY on its east edge.
+# R0 puts a macro's pins on its west edge, MY on its east edge. Both register-file sets belong to the
+# transform engine, so all eight banks face the lane channel.
 COLUMNS = [
     {"name": "frame store", "width": 16.72, "top_aligned": True,
-     "stack": [[("u_ingest.u_frame1.u_macro", "MY", 0.0)],
+     "stack": [[("u_ingest.u_window.u_macro", "MY", 8.36)],
+               [("u_ingest.u_frame1.u_macro", "MY", 0.0)],
                [("u_ingest.u_frame0.u_macro", "MY", 0.0)]]},
     {"name": "frame read channel", "channel": 13.0},
-    {"name": "working set west", "width": 8.36,
+    {"name": "banks west", "width": 8.36,
      "stack": [[("u_fft.u_ws0.u_macro", "MY", 0.0)],
                [("u_fft.u_ws1.u_macro", "MY", 0.0)],
-               [("u_ingest.u_window.u_macro", "R0", 0.0)]]},
+               [("u_fft.u_ss0.u_macro", "MY", 0.0)],
+               [("u_fft.u_ss1.u_macro", "MY", 0.0)]]},
     {"name": "lane channel", "channel": 30.0, "clock": True},
-    {"name": "working set east and spectrum store west", "width": 16.72,
-     "stack": [[("u_fft.u_ws2.u_macro", "R0", 0.0), ("u_fft.u_ss0.u_macro", "MY", 8.36)],
-               [("u_fft.u_ws3.u_macro", "R0", 0.0), ("u_fft.u_ss1.u_macro", "MY", 8.36)],
-               [("u_ingest.u_context.u_macro", "MY", 0.0)]]},
+    {"name": "banks east", "width": 8.36,
+     "stack": [[("u_fft.u_ws2.u_macro", "R0", 0.0)],
+               [("u_fft.u_ws3.u_macro", "R0", 0.0)],
+               [("u_fft.u_ss2.u_macro", "R0", 0.0)],
+               [("u_fft.u_ss3.u_macro", "R0", 0.0)]]},
     {"name": "statistics and steering channel", "channel": 30.0},
-    {"name": "spectrum store east", "width": 8.36,
-     "stack": [[("u_fft.u_ss2.u_macro", "R0", 0.0)],
-               [("u_fft.u_ss3.u_macro", "R0", 0.0)],
-               [("u_stats.u_bins.u_macro", "R0", -8.36)]]},
+    {"name": "context and bin statistics", "width": 16.72, "top_aligned": True,
+     "stack": [[("u_stats.u_bins.u_macro", "R0", 0.0)],
+               [("u_ingest.u_context.u_macro", "R0", 0.0)]]},
     {"name": "overlap-add channel", "channel": 14.0},
     {"name": "tail", "width": 16.72, "top_aligned": True,
      "stack": [[("u_ola.u_tail.u_macro", "R0", 0.0)]]},
@@ -117,8 +124,11 @@ def main():
     if missing or extra:
         sys.exit(f"floorplan: macros in the plan but not in the netlist {missing}, in the netlist but not in the plan {extra}")
 
-    stack_height = max(sum(max(sizes[macros[n]][1] for n, _, _ in row) for row in column["stack"])
-                       for column in COLUMNS if "stack" in column)
+    def height_of(column):
+        rows = [max(sizes[macros[n]][1] for n, _, _ in row) for row in column["stack"]]
+        return sum(rows) + STACK_GAP * (len(rows) - 1)
+
+    stack_height = max(height_of(column) for column in COLUMNS if "stack" in column)
     if stack_height > core_height - 4.0:
         core_height = snap(stack_height + 4.0 + ROW_HEIGHT, ROW_HEIGHT)
         core_width = snap(core_area / core_height, SITE_WIDTH)
@@ -146,14 +156,14 @@ def main():
                                 "clock": column.get("clock", False)})
         if "stack" not in column:
             continue
-        height = sum(max(sizes[macros[n]][1] for n, _, _ in row) for row in column["stack"])
-        y = stack_height - height if column.get("top_aligned") else 0.0
+        y = stack_height - height_of(column) if column.get("top_aligned") else 0.0
         for row in column["stack"]:
             for name, orientation, offset in row:
                 plan["macros"][name] = {"master": macros[name], "orientation": orientation,
                                         "location": [round(CORE_MARGIN + left + offset, 4), round(CORE_MARGIN + y, 4)],
                                         "size": list(sizes[macros[name]])}
-            y += max(sizes[macros[n]][1] for n, _, _ in row)
+            # Abutted macros left too little room for the wire to the lowest pin of the upper one.
+            y += max(sizes[macros[n]][1] for n, _, _ in row) + STACK_GAP
     # The last column takes what rounding left, so the tail sits on the east edge of the core.
     shift = core_width - x
     last = plan["columns"][-1]
@@ -161,6 +171,25 @@ def main():
     for name, _, _ in COLUMNS[-1]["stack"][0]:
         plan["macros"][name]["location"][0] = round(plan["macros"][name]["location"][0] + shift, 4)
     plan["stack_top"] = round(CORE_MARGIN + stack_height, 4)
+
+    # Every macro's pin edge sits 18 nm inside the nearest M5 track outside it, as on the east edge of the
+    # first clean register-file column. With a track over the middle of the 24 nm pins, the router dropped
+    # each pin's via from that one track and left 1,358 shorts and spacing faults along a column, and with
+    # the pins midway between tracks it left 25.
+    for macro in plan["macros"].values():
+        if macro["orientation"] == "MY":
+            edge = macro["location"][0] + macro["size"][0]
+            shift = (M5_OFFSET - PIN_CLEARANCE - edge) % M5_PITCH
+        else:
+            edge = macro["location"][0]
+            shift = (M5_OFFSET + PIN_CLEARANCE - edge) % M5_PITCH
+        if shift > M5_PITCH / 2:
+            shift -= M5_PITCH
+        if macro["location"][0] + shift < CORE_MARGIN:
+            shift += M5_PITCH
+        if macro["location"][0] + macro["size"][0] + shift > CORE_MARGIN + core_width:
+            shift -= M5_PITCH
+        macro["location"][0] = round(macro["location"][0] + shift, 4)
 
     with open(args.out + ".json", "w") as handle:
         json.dump(plan, handle, indent=1)

@@ -7,11 +7,12 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_verilog $::env(BUILD)/1_synth.v
 link_design upmixer
-read_constraints
+read_sdc constraints/func.sdc
 
 # Outline and macro columns
 source $::env(BUILD)/2_floorplan_plan_outline.tcl
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+layout_settings
 source $::env(BUILD)/2_floorplan_plan_macros.tcl
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -41,9 +42,6 @@ foreach inst $blocks {
 
 # Pins
 source $::env(BUILD)/2_floorplan_pins.tcl
-
-# Routing layers
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Keep-outs and taps
 # Rows stop 1.08 um from every macro. The end caps are tap cells too, so the short rows of the narrow

@@ -1,4 +1,4 @@
-# Views, corners and constraints shared by the layout stages
+# Views, corners and settings shared by the layout stages
 
 define_corners slow fast
 foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
@@ -8,17 +8,19 @@ foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)] {
     read_liberty -corner fast $lib
 }
 
-proc read_constraints {} {
-    read_sdc constraints/func.sdc
+# Wires, cells and layers, once the rows and tracks exist
+proc layout_settings {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_dont_use $::env(LAYOUT_DONT_USE)
+    set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
 proc open_stage {previous} {
     read_db $::env(BUILD)/$previous.odb
-    read_constraints
+    read_sdc constraints/func.sdc
+    layout_settings
 }
 
 proc save_stage {stage} {
