@@ -66,7 +66,8 @@
       "+test=tones",
       "+test=reset",
       "+test=resetrandom +seed=1",
-      "+test=resetrandom +seed=2"
+      "+test=resetrandom +seed=2",
+      "+test=pairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -284,6 +284,19 @@ def tones_case(case):
     case.stream_job(61, Stream(samples))
 
 
+def pairs_case(case):
+    case.write(0, model.hann_window_words())
+
+    # A full job fills the frame, context and tail memories for the cut jobs behind it.
+    stream = Stream(programme(random.Random(808), 2 * model.HALF))
+    case.stream_job(0, stream)
+
+    # a command and a header-only job for each of pairs 1 to 255
+    for pair in range(1, 256):
+        case.command(pair)
+        case.job(pair, [model.header(model.TYPE_JOB, pair)])
+
+
 def reset_segments(block, trace):
     first = Case("reset", block, trace)
     first.write(0, model.hann_window_words())
@@ -308,6 +321,7 @@ CASES = {
     "errors": errors_case,
     "levels": levels_case,
     "tones": tones_case,
+    "pairs": pairs_case,
 }
 
 

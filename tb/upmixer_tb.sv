@@ -4,7 +4,7 @@
 module upmixer_tb;
 
   // Sizes and limits
-  localparam int BEAT_LIMIT = 1 << 16;
+  localparam int BEAT_LIMIT = 1 << 18;
   localparam int REPORT_LIMIT = 1 << 12;
   localparam int TICK_LIMIT = 1 << 12;
   localparam int IDLE_LIMIT = 40000;
@@ -1009,6 +1009,25 @@ module upmixer_tb;
     wait_program_done();
   endtask
 
+  // The pairs case runs 256 jobs, far beyond the usual cycle limit.
+  task automatic run_pairs();
+    int wrong;
+    int first_wrong;
+    cycle_limit = 1600000;
+    run_plain("pairs");
+    wrong = 0;
+    first_wrong = -1;
+    for (int p = 0; p < 256; p++)
+      if (pair_reported[p] != 1) begin
+        wrong = wrong + 1;
+        if (first_wrong < 0)
+          first_wrong = p;
+      end
+    if (wrong > 0)
+      note_failure($sformatf("%0d pairs not reported exactly once, the first is pair %0d with %0d reports",
+                             wrong, first_wrong, pair_reported[first_wrong]));
+  endtask
+
   task automatic run_errors();
     initial_reset();
     build_program("errors", "");
@@ -1118,6 +1137,7 @@ module upmixer_tb;
       "errors":       run_errors();
       "levels":       run_plain("levels");
       "tones":        run_plain("tones");
+      "pairs":        run_pairs();
       "reset":        run_reset();
       "resetrandom":  run_reset_random();
       default:        abort_run($sformatf("unknown test '%s'", test_name));
