@@ -178,8 +178,8 @@
              continue
          first, count = int(fields[1]), int(fields[2])
          lines.append(beat_lines([case.beats[first:first + count]]))
-@@ -284,6 +286,152 @@
-     case.stream_job(61, Stream(samples))
+@@ -297,6 +299,152 @@
+         case.job(pair, [model.header(model.TYPE_JOB, pair)])
  
  
 +def even_tones(rng, samples, level_db, tones, floor_db):
@@ -331,13 +331,13 @@
  def reset_segments(block, trace):
      first = Case("reset", block, trace)
      first.write(0, model.hann_window_words())
-@@ -308,6 +456,7 @@
+@@ -321,6 +469,7 @@
      "errors": errors_case,
      "levels": levels_case,
      "tones": tones_case,
 +    "transient": transient_case,
+     "pairs": pairs_case,
  }
- 
  
 --- a/model/README.rst
 +++ b/model/README.rst
@@ -459,10 +459,10 @@
 +                loud tone joins the left channel of pair 80 (bin 100) and the
 +                right channel of pair 81 (bin 151). The ratio is then set to 0
 +                and pair 80 runs a sixth hop.
- ``reset``       Two segments, in files with the prefixes ``seg0_`` and
-                 ``seg1_``, described below.
- ==============  ================================================================
-@@ -107,6 +116,23 @@
+ ``pairs``       A job for pair 0 with its full message, then a job for each of
+                 pairs 1 to 255 in order, cut at beat 0 so that the header is
+                 its only beat. Every pair is commanded exactly once. The cut
+@@ -112,6 +121,23 @@
  and the seeds, reads pan curve word 16, and reissues the job for pair 70. Its
  expected outputs come from the reset values of every register.
  

@@ -67,14 +67,14 @@
      if (covered != count)
        abort_run($sformatf("%s describes %0d of the %0d beats of fs_in.hex", path, covered, count));
      program_index();
-@@ -1118,6 +1128,7 @@
+@@ -1137,6 +1147,7 @@
        "errors":       run_errors();
        "levels":       run_plain("levels");
        "tones":        run_plain("tones");
 +      "transient":    run_plain("transient");
+       "pairs":        run_pairs();
        "reset":        run_reset();
        "resetrandom":  run_reset_random();
-       default:        abort_run($sformatf("unknown test '%s'", test_name));
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -55,7 +55,8 @@
@@ -87,9 +87,9 @@
  Reset window                 ``fs_in_ready``, ``job_cmd_ready``,
                               ``fs_out_valid`` and ``job_done_valid`` are low
                               at every clock edge from the fifth after
-@@ -73,9 +74,10 @@
+@@ -75,9 +76,10 @@
                               waits for something, or a run passes 400,000
-                              cycles.
+                              cycles (1,600,000 in the pairs run).
  Vectors                      A missing file, a line that is not a beat or a
 -                             report, an empty ``fs_in.hex``, or a
 -                             ``case.txt`` line that does not match its
@@ -101,22 +101,22 @@
  ===========================  ================================================
  
  The internal reset is taken to act from the fifth edge that samples ``rst_n``
-@@ -101,6 +103,7 @@
+@@ -103,6 +105,7 @@
  ``+test=errors``                         errors      Reports are held while the unknown messages pass.
  ``+test=levels``                         levels      No stalls.
  ``+test=tones``                          tones       No stalls.
 +``+test=transient``                      transient   No stalls. The transient detector on two pairs.
- ``+test=reset``                          reset       Four resets of the minimum 8 cycles during segment 0:
-                                                      with the job's frame in and the engine running, with
-                                                      an ``fs_in`` beat waiting for ready, with an
+ ``+test=pairs``                          pairs       No stalls. One job for every pair, so a command
+                                                      lost for any single pair leaves its job
+                                                      uncommanded and its report missing.
 --- a/design.json
 +++ b/design.json
-@@ -66,7 +66,8 @@
-       "+test=tones",
+@@ -67,7 +67,8 @@
        "+test=reset",
        "+test=resetrandom +seed=1",
--      "+test=resetrandom +seed=2"
-+      "+test=resetrandom +seed=2",
+       "+test=resetrandom +seed=2",
+-      "+test=pairs"
++      "+test=pairs",
 +      "+test=transient"
      ]
    },
