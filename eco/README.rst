@@ -119,12 +119,13 @@ Run                                                 Result
 ``tests/unit/stats/run.sh``                         pass, 4,112 bins and 1,024 context beats, and
                                                     every comparison fails on its bad input
 ``tests/unit/io/run.sh``                            all seven pass, ``config_b`` included
-``signoff run signoff/upmixer.toml -D revision=b``  design 14 of 14, bench 14 of 14
+``signoff run signoff/upmixer.toml -D revision=b``  design 14 of 14, bench 15 of 15
 ``--only design,bench`` (``make revb-bench``)
 ==================================================  ===============================================
 
-The bench ran eleven runs, revision A's ten and ``+test=transient``, and every
-one printed ``BENCH PASS``. The workload gives ``pair_hop_cycles`` 5,295
+The bench first ran eleven runs, revision A's ten and ``+test=transient``, and
+every one printed ``BENCH PASS``. Since revision A gained ``+test=pairs`` it has
+twelve, which is the bench's limit, and all twelve pass (15 of 15 items). The workload gives ``pair_hop_cycles`` 5,295
 (limit 5,500) and ``butterfly_lanes`` 2, as in revision A.
 
 Seven hand-made changes to the patched RTL were each built and run on the
