@@ -1,0 +1,36 @@
+=====================================
+Butterfly lanes: one against two
+=====================================
+
+``make sizing`` synthesizes the RTL with the top's ``LANES`` parameter at 1 and
+at 2, with the same script, constraints and libraries as the main flow, and
+counts the cells of each netlist with ``flow/count_cells.py``. Logic cells
+leave out buffers and tie cells.
+
+======  ============  ============  ===========  ============================
+LANES   Cells         Logic cells   Registers    Area with macros (um2)
+======  ============  ============  ===========  ============================
+1       81,681        81,363        14,418       18,120.5
+2       91,244        90,961        15,298       19,372.7
+======  ============  ============  ===========  ============================
+
+The second lane costs about 9,600 logic cells and 880 registers, 1,252 um2 of
+the 12,561 um2 of standard cells. The macros (6,812 um2) are the same in both.
+
+Both counts are about twice the plan's 47,000 cells for revision A. The
+floorplan script sizes the core from the measured area, so the outline came
+to 221 x 158 um instead of the plan's 163 x 117 um; it is not frozen yet. Of
+the 15,298 registers, the output FIFO and skid buffers of the link take 2,364
+and the statistics unit 3,522, so the register count alone explains much of
+the growth.
+
+Synthesis estimated both netlists to miss the clock by about 110 ps, on the
+same path, from the output link's slot select to ``fs_out_data``::
+
+    Note: [FLOW-040] 91244 cells, 15298 of them registers, area 19372.7; the clock of 888 ps is missed by 105 ps
+    Note: [FLOW-046] the latest path runs from u_link_out.slot_read$_SDFFE_PP0P_/QN to fs_out_data[32]
+
+The layout meets that path (see the placement record), so the estimate did
+not decide the lane count. The throughput run gives 5,295 cycles per
+pair-hop with two lanes against the limit of 5,500; one lane was not
+simulated here.
