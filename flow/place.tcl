@@ -11,6 +11,11 @@ estimate_parasitics -placement
 buffer_ports
 # Scan enable is constant in both modes' constraints, so its tree is built by load alone.
 repair_design -case_ports
+sta::set_cmd_scene [sta::find_scene slow]
+puts "Before setup repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $::env(BUILD)/5_place_before_repair.rpt
 repair_timing -setup
 
 # Detailed placement
