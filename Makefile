@@ -39,7 +39,7 @@ export SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF* ICG*
 RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 STAMP := python3 flow/stamp.py
 
-.PHONY: all synth floorplan grid scan place cts route finish early check picture test sizing equiv clean FORCE
+.PHONY: all synth floorplan grid scan place cts route finish early check picture test sizing equiv signoff clean FORCE
 all: finish
 
 include tools/tools.mk
@@ -108,6 +108,11 @@ early: $(BUILD)/5_place.odb
 picture: $(BUILD)/8_finish.odb
 	PICTURE_DEF=$(BUILD)/8_finish.def PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# Whole sign-off of revision A on the main run, whose files signoff/upmixer.toml names
+signoff:
+	$(MAKE) finish RUN=main
+	signoff run signoff/upmixer.toml -j $(THREADS) --out build/flow/main/signoff
 
 # Model tests and unit testbenches
 test:
