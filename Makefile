@@ -39,7 +39,7 @@ export SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF* ICG*
 RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 STAMP := python3 flow/stamp.py
 
-.PHONY: all synth floorplan grid scan place cts route finish early check picture test sizing equiv signoff clean FORCE
+.PHONY: all synth floorplan grid scan place cts route finish eco early check picture test sizing equiv signoff clean FORCE
 all: finish
 
 include tools/tools.mk
@@ -63,6 +63,7 @@ INPUTS_5_place = $(BUILD)/4_scan.odb $(LAYOUT) flow/place.tcl flow/scan_stitch.t
 INPUTS_6_cts = $(BUILD)/5_place.odb $(LAYOUT) flow/cts.tcl
 INPUTS_7_route = $(BUILD)/6_cts.odb $(LAYOUT) flow/route.tcl
 INPUTS_8_finish = $(BUILD)/7_route.odb $(LAYOUT) flow/finish.tcl flow/merge_gds.py
+INPUTS_9_eco = $(BUILD)/8_finish.odb $(LAYOUT) flow/eco.tcl flow/merge_gds.py
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -72,6 +73,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 finish: $(BUILD)/8_finish.odb
+eco: $(BUILD)/9_eco.odb
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs
 	python3 flow/floorplan.py --netlist $(BUILD)/1_synth.v --out $(BUILD)/2_floorplan_plan
@@ -96,6 +98,10 @@ $(BUILD)/7_route.odb: $(BUILD)/7_route.inputs
 $(BUILD)/8_finish.odb: $(BUILD)/8_finish.inputs
 	$(call pnr,8_finish,flow/finish.tcl)
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/8_finish.def $(BUILD)/8_finish.gds
+
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
+	$(call pnr,9_eco,flow/eco.tcl)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/9_eco.def $(BUILD)/9_eco.gds
 
 # Checks on the placed design
 check: $(BUILD)/5_place.odb

@@ -4,15 +4,7 @@ set ::clock_tree_built 1
 open_stage 7_route
 
 # Fill
-# Each threshold voltage has its own implant, so every gap gets a filler of its neighbours' flavour.
-set fillers {}
-foreach vt {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
-global_connect
+fill_gaps
 check_placement -verbose
 
 save_stage 8_finish

@@ -17,6 +17,18 @@ proc layout_settings {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# Each threshold voltage has its own implant, so every gap gets a filler of its neighbours' flavour.
+proc fill_gaps {} {
+    set fillers {}
+    foreach vt {R L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fillers ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fillers
+    global_connect
+}
+
 proc open_stage {previous} {
     read_db $::env(BUILD)/$previous.odb
     read_sdc constraints/func.sdc
