@@ -35,13 +35,6 @@ model = ["rtl/macros/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.v"]
 
-# In shift mode every flop takes its scan input, so neither asynchronous pin reaches a synchronizer.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ref_tick"]
-modes = ["shift"]
-reason = "scan shift holds the synchronizers' first stages on their scan inputs, and no test runs the reset or the tick during shift"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
