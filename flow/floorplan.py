@@ -12,6 +12,10 @@ ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 UTILIZATION = 0.49
 ASPECT = 1.4
+
+# Core outline fixed at RTL freeze from the main run's scan netlist (13,815 um2 of cells at 49%).
+# Revision B keeps it, so the outline no longer follows the netlist.
+FROZEN_CORE = (221.346, 158.22)
 CORE_MARGIN = 2.16
 HALO = 1.08
 STACK_GAP = 0.48
@@ -133,6 +137,11 @@ def main():
         core_height = snap(stack_height + 4.0 + ROW_HEIGHT, ROW_HEIGHT)
         core_width = snap(core_area / core_height, SITE_WIDTH)
 
+    if FROZEN_CORE:
+        core_width, core_height = FROZEN_CORE
+        if stack_height > core_height - 4.0:
+            sys.exit(f"floorplan: the macro stacks ({stack_height:.2f} um) no longer fit the frozen core")
+
     # Channel widths from the budget
     fixed = sum(column["width"] for column in COLUMNS if "width" in column)
     budget = sum(column["channel"] for column in COLUMNS if "channel" in column) + SPARE
@@ -144,7 +153,7 @@ def main():
     plan = {"core": [CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height],
             "die": [0.0, 0.0, 2 * CORE_MARGIN + core_width, 2 * CORE_MARGIN + core_height],
             "cell_area": round(cell_area, 3), "macro_area": round(macro_area, 3),
-            "utilization": UTILIZATION, "halo": HALO, "columns": [], "macros": {}}
+            "utilization": round(cell_area / (core_width * core_height - macro_area), 4), "halo": HALO, "columns": [], "macros": {}}
     for column in COLUMNS:
         if "channel" in column:
             width = snap(column["channel"] * (1 + SPARE / (budget - SPARE)) * scale, SITE_WIDTH)
