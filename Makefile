@@ -43,6 +43,8 @@ STAMP := python3 flow/stamp.py
 all: finish
 
 include tools/tools.mk
+include tests/checks.mk
+include eco/revb.mk
 
 $(VIEWS)/%_fast.lib: $(NLDM)/%.lib
 	@mkdir -p $(VIEWS)

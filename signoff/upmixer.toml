@@ -1,14 +1,9 @@
-include = "signoff/upmixer.limits.toml"
+include = ["signoff/upmixer.limits.toml", "signoff/revision_$revision.toml"]
 name = "upmixer-$revision"
 design = "design.json"
 
 [vars]
 revision = "a"
-
-[files]
-synth = "build/flow/main/1_synth.v"
-def = "build/flow/main/8_finish.def"
-gds = "build/flow/main/8_finish.gds"
 
 [[mode]]
 name = "func"
