@@ -541,6 +541,79 @@ model reads the old word when it writes (the read data of a write cycle is the
 word before the write) and a two-port model returns the old word when a read
 and a write of one address meet in a cycle. The schedule relies on neither.
 
+Floorplan
+=========
+
+The outline is fixed at RTL freeze. The scan netlist of revision A has
+13,815 um2 of standard cells and the 14 macros 6,812 um2, so a 49%
+utilization of the core outside the macros gives a core of about 35,000 um2.
+At an aspect of 1.4 that is a core of 221.35 x 158.22 um inside a 2.16 um
+margin, a die of 225.67 x 162.54 um. Revision B keeps it.
+
+The core follows the data from west to east. Each macro column faces the logic
+that uses its pins (R0 puts the pins on the west edge, MY on the east edge),
+and the channels share what the macro columns leave in the proportions of the
+plan's width budget.
+
+===================================  ==========  ==================================
+Column, west to east                 Width (um)  Contents
+===================================  ==========  ==================================
+frame store                          16.72       window, frame banks 1 and 0 (MY)
+frame read channel                   23.06       ingest
+banks west                           8.36        ``u_ws0``, ``u_ws1``, ``u_ss0``, ``u_ss1`` (MY)
+lane channel                         53.24       butterfly lanes, clock entry
+banks east                           8.36        ``u_ws2``, ``u_ws3``, ``u_ss2``, ``u_ss3`` (R0)
+statistics and steering channel      53.24       statistics, steering
+context and bin statistics           16.72       bin and context memories (R0)
+overlap-add channel                  24.84       overlap-add
+tail                                 16.72       tail memory (R0)
+===================================  ==========  ==================================
+
+All eight register files stand beside the lane channel, since both sets belong
+to the engine. Stacked macros are 0.48 um apart and each pin edge lies just
+inside an M5 track, which the router needed to reach every 24 nm pin. The link
+flops, ingest and output formatting fill the band along the north edge above
+the macro stacks, ``fs_in`` over the west half and ``fs_out`` over the east
+half. Job control pins are on the west edge, and ``clk``, ``rst_n``,
+``ref_tick`` and scan on the south edge.
+
+Timing budgets
+==============
+
+The period is 888 ps. The link's 580 ps outside leaves 308 ps inside, 283 ps
+after setup uncertainty, so every ``fs_in`` bit enters a flop beside its pin
+and every ``fs_out`` bit leaves a flop through at most one multiplexer. Job
+control has 488 ps inside and is registered at the west edge. The macros have
+typical views only and take a 10% derate (the standard cells 5%).
+
+Clock tree
+==========
+
+The register tree starts at ``clk`` on the south edge and is built of LVT
+buffers with clock wires estimated on M5. The macro clock pins hang on a
+shallow tree of their own from a buffer beside the clock pin, so that they are
+clocked about 55 ps ahead of the registers at the fast corner and about
+100 ps at the slow one. That meets the macros' 50 ps hold without delay cells.
+
+Power grid
+==========
+
+M1 and M2 rails follow the rows. M5 (0.12 um, 5.4 um pitch) and M6 (0.288 um,
+5.4 um pitch) straps carry them up to M7 (0.544 um, 10.8 um pitch), and the
+block's supply pins are straps on M8 and M9 (1.6 um, 21.6 um pitch). M5 straps
+at a 4.32 um pitch cross every macro to reach its M4 supply pins. Static IR
+drop is limited to 3% of the supply on each rail, with 4 mW taken for each
+active macro.
+
+Size
+====
+
+Revision A synthesizes to about 91,000 cells, 15,298 of them registers, about
+twice the requirements' estimate of 47,000. The statistics unit carries four
+64-bit statistics through both smoothing recursions and two encoders, and the
+output FIFO and skid buffers hold 2,364 registers. One lane instead of two
+saves about 9,600 cells but misses the throughput goal.
+
 Revision B
 ==========
 
