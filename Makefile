@@ -44,7 +44,7 @@ all: finish
 
 include tools/tools.mk
 include tests/checks.mk
-include eco/revb.mk
+-include eco/revb.mk
 
 $(VIEWS)/%_fast.lib: $(NLDM)/%.lib
 	@mkdir -p $(VIEWS)
