@@ -54,7 +54,8 @@ $(VIEWS)/%_fast.lib: $(NLDM)/%.lib
 .SECONDEXPANSION:
 $(BUILD)/%.inputs: FORCE $$(INPUTS_$$*)
 	@mkdir -p $(BUILD)
-	@$(STAMP) $@ $(INPUTS_$*) -- LANES=$(LANES)
+	@$(STAMP) $@ $(INPUTS_$*) -- "LANES=$(LANES)" "PLATFORM_DIR=$(PLATFORM_DIR)" \
+		"SYNTH_DONT_USE=$(SYNTH_DONT_USE)" "LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)"
 
 LAYOUT := flow/settings.tcl constraints/func.sdc tools/stage.tcl $(MACRO_LIBS_FAST)
 INPUTS_1_synth = design.json $(RTL) constraints/func.sdc tools/synth.tcl
