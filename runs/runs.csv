@@ -1,9 +1,9 @@
-run,floorplan,stage,logic_cells,registers,cell_area_um2,core_um,utilization_pct,place_wns_ps,place_tns_ps,cts_wns_ps,cts_hold_ps,final_wns_ps,final_hold_ps,overflow,router_violations,record
-r1a,plan columns with spectrum-store banks at the statistics channel,route,90102,15276,13733,220.8x158.0,48.9,12.3,0,20.5,5.1,,,505,1420,floorplan-banks.rst
-r1b,eight banks around the lane channel,route,,,,221.2x158.2,,14.9,0,24.1,5.7,,,92,1358,floorplan-banks.rst
-r1c,pin edges midway between M5 tracks,route,,,,221.2x158.2,,12.2,0,25.8,5.6,,,19,27,floorplan-banks.rst
-r1d,pin edges 18 nm inside an M5 track,route,,,,221.2x158.2,,,,,,,,37,2,floorplan-banks.rst
-r1e,0.48 um between stacked macros,finish,,,,221.2x158.2,,10.6,0,26.1,5.3,22.7,6.7,45,0,floorplan-banks.rst
-main,as r1e,finish,90961,15298,13815,221.4x158.2,49.0,11.1,0,22.0,6.6,19.2,6.5,48,0,placement-timing.rst
-lanes1,synthesis only with LANES=1,synthesis,81363,14418,11309,,,,,,,,,,,sizing.rst
-lanes2,synthesis only with LANES=2,synthesis,90961,15298,12561,,,,,,,,,,,sizing.rst
+run,floorplan,stage,logic_cells,registers,cell_area_um2,core_um,utilization_pct,place_wns_ps,place_tns_ps,cts_wns_ps,cts_hold_ps,final_wns_ps,final_hold_ps,signoff_setup_ps,signoff_hold_ps,overflow,router_violations,record,signoff
+r1a,plan columns with spectrum-store banks at the statistics channel,route,90102,15276,13733,220.8x158.0,48.9,12.3,0,20.5,5.1,,,,,505,1420,floorplan-banks.rst,
+r1b,eight banks around the lane channel,route,,,,221.2x158.2,,14.9,0,24.1,5.7,,,,,92,1358,floorplan-banks.rst,
+r1c,pin edges midway between M5 tracks,route,,,,221.2x158.2,,12.2,0,25.8,5.6,,,,,19,27,floorplan-banks.rst,
+r1d,pin edges 18 nm inside an M5 track,route,,,,221.2x158.2,,,,,,,,,,37,2,floorplan-banks.rst,
+r1e,0.48 um between stacked macros,finish,,,,221.2x158.2,,10.6,0,26.1,5.3,22.7,6.7,,,45,0,floorplan-banks.rst,
+main,as r1e,finish,90961,15298,13815,221.4x158.2,49.0,11.1,0,22.0,6.6,19.2,6.5,24.7,6.7,48,0,signoff-main.rst,PASS
+lanes1,synthesis only with LANES=1,synthesis,81363,14418,11309,,,,,,,,,,,,,sizing.rst,
+lanes2,synthesis only with LANES=2,synthesis,90961,15298,12561,,,,,,,,,,,,,sizing.rst,

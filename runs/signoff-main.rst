@@ -1,0 +1,40 @@
+===============================
+Sign-off of revision A (main)
+===============================
+
+``make signoff`` rebuilt the main run from the checkout and ran the whole
+sign-off on it with four cores, in about 55 minutes. Every check passed::
+
+    SIGNOFF PASS upmixer-a: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_pair_hop_cycles=5295 synth_cells=91230 core_area_um2=35021 cell_area_um2=14551
+             power_mw=156.34 setup_slack_ns=0.02467 hold_slack_ns=0.006682 timed_endpoints=63580
+
+The same run wrote ``runs/signoff.csv`` (``signoff run --record``), against
+which later runs compare their main figures.
+
+=================================  ============  ==========================
+Figure                             Measured      Limit or target
+=================================  ============  ==========================
+Setup slack, both modes            +24.7 ps      0 or better
+Hold slack, both modes             +6.7 ps       0 or better
+Clock skew at the registers        19.7 ps
+Clock latency                      270.6 ps
+Static IR drop                     2.69%         3%
+Pair-hop cycles, two lanes         5,295         5,500
+Synthesized cells                  91,230        141,000 (1.5 x 94,000)
+Router violations                  0             0
+Utilization, scan netlist          49.0%         49%
+SLVT share                         6.2%          28%
+Line and branch coverage           98.3%, 96.3%  90%, 90%
+Mutants caught                     90%           85%
+=================================  ============  ==========================
+
+Utilization and the SLVT share come from ``flow/check_floorplan.py`` on the
+placed layout; sign-off's own utilisation figure (61.5%) counts taps,
+repair buffers and macros over the whole core. The macros have typical
+views only, so the slack of paths through them and their power are
+estimates, and the IR drop was fed over all 21 supply pins on M9 with ideal
+supplies, not from the package's bumps. DRC ran on 79 of the die's 391
+windows, and the kit has no LVS deck, so LVS traced metal to the cells' pins
+without extracting devices. The scan chains were not shifted in simulation,
+and the hand-off views (LEF, Liberty) were not built.
