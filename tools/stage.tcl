@@ -8,6 +8,9 @@ set checks {
     7_route {placement power_grid clocked routed route_violations}
     8_finish {placement power_grid clocked routed route_violations antennas}
     9_eco {placement power_grid clocked routed route_violations antennas}
+    views_slow {}
+    views_typical {}
+    views_fast {}
 }
 check_run [dict get $checks $::env(STAGE)]
 source $::env(STAGE_SCRIPT)

@@ -13,6 +13,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
 	cp $(BUILD)/1_synth/1_synth.v $@
 
 # One layout stage: reads the previous stage's database, writes STAGE.odb and STAGE.def.
+# A third argument gives the stage more environment.
 # --no-guess stops a stage at a constraint that matches nothing or a setting that is guessed. Let pass:
 # STA-1122, the kit's fast RVT library times XOR and XNOR cells by other arcs than the slow one,
 # STA-9764, the synchronizers' first stages, which place.tcl checks itself, and
@@ -20,7 +21,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
 # DRT-9890, the kit's density rules for M5 and Pad, which the router does not hold; DRC judges them.
 define pnr
 	@mkdir -p $(BUILD)/logs
-	BUILD=$(BUILD) STAGE=$(1) STAGE_SCRIPT=$(2) $(PNR_TOOL) -exit -no_init -threads $(THREADS) \
+	BUILD=$(BUILD) STAGE=$(1) STAGE_SCRIPT=$(2) $(3) $(PNR_TOOL) -exit -no_init -threads $(THREADS) \
 		--no-guess --allow STA-1122,STA-9764,STA-1556,DRT-9890 --run-record $(BUILD)/logs/$(1).record.json \
 		-log $(BUILD)/logs/$(1).log tools/stage.tcl > /dev/null \
 		|| (grep -E 'ERROR|Error|^Check' $(BUILD)/logs/$(1).log | tail -20; exit 1)
