@@ -39,7 +39,7 @@ export SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF* ICG*
 RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 STAMP := python3 flow/stamp.py
 
-.PHONY: all synth floorplan grid scan place cts route finish eco early check picture test sizing equiv signoff clean FORCE
+.PHONY: all synth floorplan grid scan place cts route finish eco views early check picture test sizing equiv signoff clean FORCE
 all: finish
 
 include tools/tools.mk
@@ -105,6 +105,16 @@ $(BUILD)/8_finish.odb: $(BUILD)/8_finish.inputs
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
 	$(call pnr,9_eco,flow/eco.tcl)
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/9_eco.def $(BUILD)/9_eco.gds
+
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+views: $(BUILD)/8_finish.odb
+	@mkdir -p $(BUILD)/views
+	grep -v set_driving_cell constraints/func.sdc > $(BUILD)/views/upmixer.sdc
+	$(call pnr,views_slow,flow/views.tcl,VIEW_CORNER=slow)
+	$(call pnr,views_typical,flow/views.tcl,VIEW_CORNER=typical)
+	$(call pnr,views_fast,flow/views.tcl,VIEW_CORNER=fast)
+	cp $(BUILD)/8_finish.gds $(BUILD)/views/upmixer.gds
+	cp $(BUILD)/8_finish.spef $(BUILD)/views/upmixer.spef
 
 # Checks on the placed design
 check: $(BUILD)/5_place.odb

@@ -1,11 +1,16 @@
 # Views, corners and settings shared by the layout stages
 
-define_corners slow fast
-foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)] {
-    read_liberty -corner fast $lib
+# Both corners for the stages, or the one that a hand-off timing view is written at
+set corners [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : {slow fast}}]
+set libraries [dict create \
+    slow [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] \
+    typical [concat $::env(LIB_TYPICAL) $::env(MACRO_LIBS)] \
+    fast [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)]]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [dict get $libraries $corner] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # Wires, cells and layers, once the rows and tracks exist
