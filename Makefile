@@ -44,6 +44,7 @@ all: finish
 
 include tools/tools.mk
 include tests/checks.mk
+include tests/checks.mk
 -include eco/revb.mk
 
 $(VIEWS)/%_fast.lib: $(NLDM)/%.lib

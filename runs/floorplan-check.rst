@@ -26,5 +26,4 @@ The edits were made by hand on a scratch copy and are not kept as a test.
 Utilization, keep-outs, the macro count and overlaps, and the routing layers
 were not given a bad input. The chain trace follows buffers and inverters
 from each ``scan_in`` pin; it shows that every chain is connected, not that
-it shifts, which only a shift simulation through every chain can show, and
-none has been run.
+it shifts, which the shift simulation of ``make scan-check`` shows.

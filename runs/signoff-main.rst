@@ -36,5 +36,7 @@ views only, so the slack of paths through them and their power are
 estimates, and the IR drop was fed over all 21 supply pins on M9 with ideal
 supplies, not from the package's bumps. DRC ran on 79 of the die's 391
 windows, and the kit has no LVS deck, so LVS traced metal to the cells' pins
-without extracting devices. The scan chains were not shifted in simulation,
-and the hand-off views (LEF, Liberty) were not built.
+without extracting devices. The project's own shift simulation
+(``make scan-check`` and ``scan-check-final``) shifted a pattern through all
+16 chains of the placed and the final netlist of the main run, with no wrong
+bit. ``make views`` builds the hand-off views, which no check reads yet.
