@@ -44,7 +44,6 @@ all: finish
 
 include tools/tools.mk
 include tests/checks.mk
-include tests/checks.mk
 -include eco/revb.mk
 
 $(VIEWS)/%_fast.lib: $(NLDM)/%.lib
