@@ -86,6 +86,8 @@ def main():
     parser.add_argument("--plan", required=True, help="the floorplan's plan (.json)")
     parser.add_argument("--settings", nargs="+", required=True, help="flow scripts that set the routing layers")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--utilization", nargs=2, type=float, default=UTILIZATION, metavar=("LEAST", "MOST"),
+                        help="bounds of the scan netlist's utilization, as shares")
     args = parser.parse_args()
 
     failures = []
@@ -118,9 +120,10 @@ def main():
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for n, c in scan_cells.items()
                     if n not in macros and not c[0].startswith(("TAPCELL", "FILLER", "DECAP")))
     utilization = cell_area / (width * height - macro_area)
-    judge(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+    low, high = args.utilization
+    judge(low <= utilization <= high,
           f"utilization {utilization:.1%}: {cell_area:.0f} um2 of scan netlist cells over {width * height - macro_area:.0f} um2 "
-          f"of core outside the macros ({UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%})")
+          f"of core outside the macros ({low:.0%} to {high:.0%})")
 
     # Macros
     judge(len(macros) == 14, f"{len(macros)} macros placed (14)")

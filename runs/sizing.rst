@@ -18,8 +18,9 @@ The second lane costs about 9,600 logic cells and 880 registers, 1,252 um2 of
 the 12,561 um2 of standard cells. The macros (6,812 um2) are the same in both.
 
 Both counts are about twice the plan's 47,000 cells for revision A. The
-floorplan script sizes the core from the measured area, so the outline came
-to 221 x 158 um instead of the plan's 163 x 117 um; it is not frozen yet. Of
+floorplan script sized the core from the measured area, so the outline came
+to 221 x 158 um instead of the plan's 163 x 117 um, and it was frozen there
+for revision B. Of
 the 15,298 registers, the output FIFO and skid buffers of the link take 2,364
 and the statistics unit 3,522, so the register count alone explains much of
 the growth.
