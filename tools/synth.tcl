@@ -1,5 +1,5 @@
 # Synthesis of upmixer at the slow corner
-# argv: output folder, then the RTL files
+# Arguments are the output folder and then the RTL files.
 
 set out [lindex $argv 0]
 set sources [lrange $argv 1 end]
