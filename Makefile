@@ -117,7 +117,7 @@ views: $(BUILD)/8_finish.odb
 	cp $(BUILD)/8_finish.spef $(BUILD)/views/upmixer.spef
 
 # Checks on the placed design
-# Revision A starts at 49% of the scan netlist; revision B, in the same outline, lands near 53%.
+# Revision A starts at 49% of the scan netlist. Revision B, in the same outline, lands near 53%.
 CHECK_UTILIZATION ?= 0.48 0.50
 check: $(BUILD)/5_place.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/5_place.def --scan-def $(BUILD)/4_scan.def \
