@@ -1,0 +1,46 @@
+==============================================
+Revision B in revision A's outline (run revb)
+==============================================
+
+Revision B is built by ``make revb``, which copies the frozen tree to
+``build/revb/src`` and applies the patches in ``eco/``. The flow then ran
+unchanged in that tree (``make finish RUN=revb THREADS=4``). The floorplan
+script keeps the outline frozen at RTL freeze, so the core, the macro places
+and the pin script's output came out identical to revision A's main run, and
+``make pins-check`` found all 354 pins equal in name, direction, layer, shape
+and position.
+
+The transient detector, fast attack, cross-bin restart and surround floor add
+49 registers and about 20 um2 of scan cells, so the utilization of the scan
+netlist rose only from 48.97% to 49.04%, not to the 53% that the requirements
+expected from the final revision. The restart multiplexer sits after the loop
+adder, and the loop closed: no path of the loop is among the worst twenty after
+routing, and the whole design signs off with more setup slack than revision A.
+
+=================================  ==============  ==============
+Figure                             Revision A      Revision B
+=================================  ==============  ==============
+Logic cells after synthesis        90,947          90,663
+Registers                          15,298          15,347
+Scan netlist utilization           48.97%          49.04%
+WNS after placement, SS            +11.1 ps        +9.5 ps
+Global route overflow              48              41
+Router violations                  0               0
+Sign-off setup slack               +24.7 ps        +35.8 ps
+Sign-off hold slack                +6.7 ps         +5.0 ps
+Static IR drop                     2.69%           2.67%
+Power, workload                    156.3 mW        157.1 mW
+Pair-hop cycles                    5,295           5,295
+=================================  ==============  ==============
+
+The first whole sign-off of revision B (from ``build/revb/src``, with
+``-D revision=b``) passed 28 checks, ``frozen`` among them (ports, pins, pin
+order and outline unchanged against revision A's final DEF), and failed only
+``record``, because ``runs/signoff.csv`` had no row for ``upmixer-b`` yet::
+
+    error run: runs/signoff.csv has no row for upmixer-b: run once with --record, and commit it
+    SIGNOFF FAIL upmixer-b (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+``lock`` reads N/A in the revision B tree, which has no locked folder beside
+it. The limits file there is the same locked copy that revision A's run
+compares.
