@@ -541,6 +541,13 @@ model reads the old word when it writes (the read data of a write cycle is the
 word before the write) and a two-port model returns the old word when a read
 and a write of one address meet in a cycle. The schedule relies on neither.
 
+RTL freeze
+==========
+
+Revision A's RTL is frozen at commit b43ddb9, and the outline with it. From
+then on an RTL change needs a reason from a report, a review or a failing test,
+and revision B is a set of patches on the frozen tree (see Revision B).
+
 Floorplan
 =========
 
