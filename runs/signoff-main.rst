@@ -40,3 +40,18 @@ without extracting devices. The project's own shift simulation
 (``make scan-check`` and ``scan-check-final``) shifted a pattern through all
 16 chains of the placed and the final netlist of the main run, with no wrong
 bit. ``make views`` builds the hand-off views, which no check reads yet.
+
+A second run started from a clean clone of commit b39baea: ``make finish
+RUN=main`` rebuilt the layout in about ten minutes, and ``signoff run
+signoff/upmixer.toml --record`` gave the same verdict and exactly the same
+recorded figures, so ``runs/signoff.csv`` did not change::
+
+    SIGNOFF PASS upmixer-a: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is N/A in a clone without the locked folder beside it, and passes in
+the working tree. On that clone the project's own checks passed too::
+
+    SCAN PASS build/flow/main/8_finish.v
+    XPROP PASS build/flow/main/5_place.v
+    SLVT PASS build/flow/main/8_finish.def: 9595 of 99984 cells, 9.6% (limit 28%), RVT 63531, LVT 26858
+    ASPECT PASS build/flow/main/8_finish.def: die 225.666 x 162.540 um, width over height 1.388 (1.33 to 1.47)
