@@ -44,3 +44,9 @@ order and outline unchanged against revision A's final DEF), and failed only
 ``lock`` reads N/A in the revision B tree, which has no locked folder beside
 it. The limits file there is the same locked copy that revision A's run
 compares.
+
+Hand-off views of revision B were written in the same tree with ``make views
+RUN=revb``: abstract LEF, Liberty at the slow, typical and fast corners (each
+in a session of its own), netlist, SPEF, SDC and GDS, in
+``build/flow/revb/views`` of the revision B tree. Revision A's are in
+``build/flow/main/views``.
