@@ -50,3 +50,15 @@ RUN=revb``: abstract LEF, Liberty at the slow, typical and fast corners (each
 in a session of its own), netlist, SPEF, SDC and GDS, in
 ``build/flow/revb/views`` of the revision B tree. Revision A's are in
 ``build/flow/main/views``.
+
+A second whole run with ``--record`` then wrote revision B's row of
+``runs/signoff.csv`` and passed every check::
+
+    SIGNOFF PASS upmixer-b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    figures: bench_pair_hop_cycles=5295 synth_cells=90975 cell_area_um2=14712 power_mw=157.13
+             setup_slack_ns=0.035839 hold_slack_ns=0.005031 timed_endpoints=63778
+
+The project's own checks passed on the same layout: the scan shift through
+all 16 chains of the final netlist, the four-state reset check of the RTL and
+the placed netlist, SLVT share (17.9%), aspect (1.388) and the pin comparison
+against revision A.

@@ -49,10 +49,12 @@ placed netlist, SLVT share and outline aspect. The RTL was frozen at commit
 b43ddb9, with the core outline fixed at 221.35 x 158.22 um (die
 225.67 x 162.54 um, 36,680 um2).
 
-Revision B passed every sign-off check in the same outline, `frozen` (ports,
-pins, pin order and outline) among them, except `record` on its first run,
-which had no row of its own in `runs/signoff.csv`; see `runs/revb.rst` for the
-run that writes it. Its pins equal revision A's (`make pins-check`).
+Revision B is signed off in revision A's outline: a whole run gave
+`SIGNOFF PASS upmixer-b: 28 passed`, with `frozen` (ports, pins, pin order
+and outline against revision A's final DEF) among the checks, and its pins
+equal revision A's (`make pins-check`). The run record is `runs/revb.rst`.
+Revision A remains reproducible from its own commit: a clean clone of b39baea
+rebuilt it to the same recorded figures.
 
 Open items, also in `signoff/pending` and the run records:
 
