@@ -53,7 +53,7 @@ Revision B is signed off in revision A's outline: a whole run gave
 `SIGNOFF PASS upmixer-b: 28 passed`, with `frozen` (ports, pins, pin order
 and outline against revision A's final DEF) among the checks, and its pins
 equal revision A's (`make pins-check`). The run record is `runs/revb.rst`.
-Revision A remains reproducible from its own commit: a clean clone of b39baea
+Revision A remains reproducible from its own commit (tag `rev-a`): a clean clone of b39baea
 rebuilt it to the same recorded figures.
 
 Open items, also in `signoff/pending` and the run records:
