@@ -16,8 +16,7 @@ arithmetic in this document. Where a sentence here and the model disagree, the
 model is wrong and is fixed.
 
 Message formats, registers and the ordering rules at the ports are in the
-interface specification (``doc/interface.rst``). This document covers the
-inside of the block.
+Upmixer interface. This document covers the inside of the block.
 
 Overview
 ========
