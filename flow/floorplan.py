@@ -10,12 +10,11 @@ import sys
 
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
-UTILIZATION = 0.49
-ASPECT = 1.4
 
-# Core outline fixed at RTL freeze from the main run's scan netlist (13,815 um2 of cells at 49%).
-# Revision B keeps it, so the outline no longer follows the netlist.
-FROZEN_CORE = (221.346, 158.22)
+# Core outline fixed at RTL freeze: the main run's scan netlist (13,815 um2 of cells) at 49% of the core
+# outside the macros and an aspect of 1.4. Revision B keeps it, so the outline no longer follows the netlist.
+CORE_WIDTH = 221.346
+CORE_HEIGHT = 158.22
 CORE_MARGIN = 2.16
 HALO = 1.08
 STACK_GAP = 0.48
@@ -117,10 +116,7 @@ def main():
         cell_area += width * height
     macro_area = sum(sizes[m][0] * sizes[m][1] for m in macros.values())
 
-    # Outline at the planned utilization
-    core_area = cell_area / UTILIZATION + macro_area
-    core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-    core_height = snap(core_area / core_width, ROW_HEIGHT) + ROW_HEIGHT
+    core_width, core_height = CORE_WIDTH, CORE_HEIGHT
 
     placed = [name for column in COLUMNS for row in column.get("stack", []) for name, _, _ in row]
     missing = sorted(set(placed) - set(macros))
@@ -134,13 +130,7 @@ def main():
 
     stack_height = max(height_of(column) for column in COLUMNS if "stack" in column)
     if stack_height > core_height - 4.0:
-        core_height = snap(stack_height + 4.0 + ROW_HEIGHT, ROW_HEIGHT)
-        core_width = snap(core_area / core_height, SITE_WIDTH)
-
-    if FROZEN_CORE:
-        core_width, core_height = FROZEN_CORE
-        if stack_height > core_height - 4.0:
-            sys.exit(f"floorplan: the macro stacks ({stack_height:.2f} um) no longer fit the frozen core")
+        sys.exit(f"floorplan: the macro stacks ({stack_height:.2f} um) no longer fit the frozen core")
 
     # Channel widths from the budget
     fixed = sum(column["width"] for column in COLUMNS if "width" in column)
