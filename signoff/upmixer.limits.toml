@@ -64,3 +64,8 @@ macro_mw = { fakeregfile_128x64 = 4.0, fakeram_256x64 = 4.0, fakeram_256x128 = 4
 [[goal]]
 figure = "bench_pair_hop_cycles"
 max = 5500
+
+# outline fixed at revision A's RTL freeze: 225.666 x 162.540 um, 49% of the core outside the macros
+[[goal]]
+figure = "die_area_um2"
+max = 36680
