@@ -39,11 +39,12 @@ export SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF* ICG*
 RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 STAMP := python3 flow/stamp.py
 
-.PHONY: all synth floorplan grid scan place cts route finish eco views early check picture test sizing equiv signoff clean FORCE
+.PHONY: all synth floorplan grid scan place cts route finish eco views early check picture test sizing equiv signoff tags clean FORCE
 all: finish
 
 include tools/tools.mk
 include tests/checks.mk
+include flow/views.mk
 -include eco/revb.mk
 
 $(VIEWS)/%_fast.lib: $(NLDM)/%.lib
@@ -106,16 +107,6 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
 	$(call pnr,9_eco,flow/eco.tcl)
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/9_eco.def $(BUILD)/9_eco.gds
 
-# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
-views: $(BUILD)/8_finish.odb
-	@mkdir -p $(BUILD)/views
-	grep -v set_driving_cell constraints/func.sdc > $(BUILD)/views/upmixer.sdc
-	$(call pnr,views_slow,flow/views.tcl,VIEW_CORNER=slow)
-	$(call pnr,views_typical,flow/views.tcl,VIEW_CORNER=typical)
-	$(call pnr,views_fast,flow/views.tcl,VIEW_CORNER=fast)
-	cp $(BUILD)/8_finish.gds $(BUILD)/views/upmixer.gds
-	cp $(BUILD)/8_finish.spef $(BUILD)/views/upmixer.spef
-
 # Checks on the placed design
 # Revision A starts at 49% of the scan netlist. Revision B, in the same outline, lands near 53%.
 CHECK_UTILIZATION ?= 0.48 0.50
@@ -141,6 +132,10 @@ test:
 	python3 -m pytest -q tests
 	@ls tests/unit/*/run.sh > /dev/null
 	@for script in tests/unit/*/run.sh; do echo "$$script"; sh $$script || exit 1; done
+
+# Release points, recreated as annotated tags in any clone
+tags:
+	python3 runs/tag_releases.py runs/releases.csv
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,3 @@
+tag,commit,message
+rev-a,b39baeaa91e3b9f9ba787da2349ae7f5c74f9231,Revision A signed off (SIGNOFF PASS upmixer-a from a clean clone)
+rev-b,4858c958d030b762be7802804512962dd17db433,Revision B signed off in revision A's outline (SIGNOFF PASS upmixer-b)
