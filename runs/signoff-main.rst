@@ -12,26 +12,30 @@ sign-off on it with four cores, in about 55 minutes. Every check passed::
 The same run wrote ``runs/signoff.csv`` (``signoff run --record``), against
 which later runs compare their main figures.
 
-=================================  ============  ==========================
-Figure                             Measured      Limit or target
-=================================  ============  ==========================
-Setup slack, both modes            +24.7 ps      0 or better
-Hold slack, both modes             +6.7 ps       0 or better
-Clock skew at the registers        19.7 ps
-Clock latency                      270.6 ps
-Static IR drop                     2.69%         3%
-Pair-hop cycles, two lanes         5,295         5,500
-Synthesized cells                  91,230        141,000 (1.5 x 94,000)
-Router violations                  0             0
-Utilization, scan netlist          49.0%         49%
-SLVT share                         6.2%          28%
-Line and branch coverage           98.3%, 96.3%  90%, 90%
-Mutants caught                     90%           85%
-=================================  ============  ==========================
+=================================  ============  ==========================  ==============================
+Figure                             Measured      Limit or target             Run that gave it
+=================================  ============  ==========================  ==============================
+Setup slack, both modes            +24.7 ps      0 or better                 sign-off, ``slack``
+Hold slack, both modes             +6.7 ps       0 or better                 sign-off, ``slack``
+Clock skew at the registers        19.7 ps                                   sign-off, ``clocks``
+Clock latency                      270.6 ps                                  sign-off, ``clocks``
+Static IR drop                     2.69%         3%                          sign-off, ``ir``
+Pair-hop cycles, two lanes         5,295         5,500                       sign-off, ``bench``
+Synthesized cells                  91,230        141,000 (1.5 x 94,000)      sign-off, ``size``
+Router violations                  0             0                           sign-off, ``routing``
+Utilization, scan netlist          49.0%         49%                         ``make check``, placed layout
+SLVT share, final layout           9.6%          28%                         ``make targets-check``
+Line and branch coverage           98.3%, 96.3%  90%, 90%                    sign-off, ``coverage``
+Mutants caught                     90%           85%                         sign-off, ``mutants``
+=================================  ============  ==========================  ==============================
 
-Utilization and the SLVT share come from ``flow/check_floorplan.py`` on the
-placed layout; sign-off's own utilisation figure (61.5%) counts taps,
-repair buffers and macros over the whole core. The macros have typical
+All sign-off figures are from the whole run above. The utilization comes from
+``flow/check_floorplan.py`` on the placed layout of the same build, and
+sign-off's own utilisation figure (61.5%) counts taps, repair buffers and
+macros over the whole core. The SLVT share is that of the final layout
+(``tests/checks/slvt_share.py``, output below). The placed layout had 6.2%
+(run record Floorplan and scan check on bad input), and the clock tree and timing repair raised
+it to 9.6%. The macros have typical
 views only, so the slack of paths through them and their power are
 estimates, and the IR drop was fed over all 21 supply pins on M9 with ideal
 supplies, not from the package's bumps. DRC ran on 79 of the die's 391
@@ -39,7 +43,7 @@ windows, and the kit has no LVS deck, so LVS traced metal to the cells' pins
 without extracting devices. The project's own shift simulation
 (``make scan-check`` and ``scan-check-final``) shifted a pattern through all
 16 chains of the placed and the final netlist of the main run, with no wrong
-bit. ``make views`` builds the hand-off views, which no check reads yet.
+bit.
 
 A second run started from a clean clone of commit b39baea: ``make finish
 RUN=main`` rebuilt the layout in about ten minutes, and ``signoff run
