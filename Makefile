@@ -118,9 +118,17 @@ check: $(BUILD)/5_place.odb
 early: $(BUILD)/5_place.odb
 	signoff run signoff/upmixer.toml --early $(BUILD)/5_place.def --out $(BUILD)/early
 
+# Pictures: the placed floorplan with macro and channel names for the README, and the routed layout
+PICTURE_SETTINGS = PICTURE_MARGIN=4 PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen
 picture: $(BUILD)/8_finish.odb
-	PICTURE_DEF=$(BUILD)/8_finish.def PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	@mkdir -p $(BUILD)/logs
+	$(PICTURE_SETTINGS) PICTURE_DEF=$(BUILD)/5_place.def PICTURE=$(BUILD)/floorplan_plain.png \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	python3 flow/picture_labels.py --plan $(BUILD)/2_floorplan_plan.json --margin 4 \
+		--picture $(BUILD)/floorplan_plain.png --out doc/floorplan.png
+	$(PICTURE_SETTINGS) PICTURE_DEF=$(BUILD)/8_finish.def PICTURE=$(BUILD)/layout_plain.png \
+		openroad -exit -no_init -no_splash flow/picture.tcl >> $(BUILD)/logs/picture.log 2>&1
+	magick $(BUILD)/layout_plain.png -colors 64 PNG8:doc/layout.png
 
 # Whole sign-off of revision A on the main run, whose files signoff/upmixer.toml names
 signoff:
