@@ -33,6 +33,12 @@ Power, workload                    156.3 mW        157.1 mW
 Pair-hop cycles                    5,295           5,295
 =================================  ==============  ==============
 
+The first six rows come from the stage logs of the main run (revision A) and
+the revb run (revision B): synthesis, the floorplan check and the placement
+and routing stages. The last five come from the whole sign-off runs, revision
+A's recorded one (run record Sign-off of revision A) and revision B's second
+run below.
+
 The first whole sign-off of revision B (from ``build/revb/src``, with
 ``-D revision=b``) passed 28 checks, ``frozen`` among them (ports, pins, pin
 order and outline unchanged against revision A's final DEF), and failed only
