@@ -598,8 +598,10 @@ Clock tree
 The register tree starts at ``clk`` on the south edge and is built of LVT
 buffers with clock wires estimated on M5. The macro clock pins hang on a
 shallow tree of their own from a buffer beside the clock pin, so that they are
-clocked about 55 ps ahead of the registers at the fast corner and about
-100 ps at the slow one. That meets the macros' 50 ps hold without delay cells.
+clocked ahead of the registers by at least 45 ps at the fast corner and about
+80 ps at the slow one. That meets the macros' 50 ps hold without delay cells.
+The final layouts give 47 to 49 ps and about 80 ps (Integration notes,
+section Clock).
 
 Power grid
 ==========

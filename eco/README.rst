@@ -150,12 +150,16 @@ shapes, pin order and outline. The locked limits are included unchanged.
 Not run
 =======
 
-* Synthesis, layout and timing of revision B. The restart multiplexer's cost
-  on the cross-bin loop and the detector's path into the hop smoothing are
-  therefore unmeasured.
-* The mutants, coverage, gate simulation and lock checks of sign-off for
-  revision B. The lock check looks for the locked files beside the project's
-  root, which the tree in ``build/revb`` does not have.
+The runs above were made before revision B was laid out. It has since been
+synthesized, routed in revision A's outline and signed off by a whole run,
+mutants, coverage and gate simulation included (run record Revision B in
+revision A's outline). The restart multiplexer leaves the imaginary cross-bin
+loop 117.6 ps of slack, and the detector's path into it 361 ps (run record
+Cross-bin loop after routing). What was not run:
+
+* The lock check for revision B. It looks for the locked files beside the
+  project's root, which the tree in ``build/revb`` does not have. The limits
+  file there is the same copy that revision A's run compares.
 * The runs in the simulator. Only Verilator ran.
 
 Weaknesses

@@ -47,4 +47,6 @@ margin even after repair. The link's output path
 
 The loop slack was read on placed wires only, and the before-repair figures
 come from the stage's own report at twenty endpoints, not from a full path
-listing.
+listing. After routing the imaginary loop has 57.6 ps in revision A and
+117.6 ps in revision B, with the restart multiplexer in (run record Cross-bin
+loop after routing).
