@@ -61,8 +61,8 @@ Building the tree
 
 ``sh eco/apply.sh`` (or ``make revb`` with ``revb.mk`` included) copies the
 sources of the frozen tree (``rtl``, ``tb``, ``model``, ``tests``, ``doc``,
-``signoff``, ``constraints``, ``flow``, ``tools``, the ``Makefile`` and
-``design.json``) into ``build/revb/src``, applies the patches with
+``signoff``, ``constraints``, ``flow``, ``tools``, ``runs``, ``views``, the
+``Makefile`` and ``design.json``) into ``build/revb/src``, applies the patches with
 ``patch -p1``, and regenerates every case with the patched generator. The
 tree's own ``build`` folder is left in place, so a layout built there
 survives a new copy. A patch that does not apply stops the script.

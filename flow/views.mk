@@ -1,9 +1,108 @@
-# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
-views: $(BUILD)/8_finish.odb
-	@mkdir -p $(BUILD)/views
-	grep -v set_driving_cell constraints/func.sdc > $(BUILD)/views/upmixer.sdc
-	$(call pnr,views_slow,flow/views.tcl,VIEW_CORNER=slow)
-	$(call pnr,views_typical,flow/views.tcl,VIEW_CORNER=typical)
-	$(call pnr,views_fast,flow/views.tcl,VIEW_CORNER=fast)
-	cp $(BUILD)/8_finish.gds $(BUILD)/views/upmixer.gds
-	cp $(BUILD)/8_finish.spef $(BUILD)/views/upmixer.spef
+# Hand-off views of both revisions: abstract LEF, Liberty at each corner, netlist, SPEF, plain SDC and GDS
+
+include tools/views.mk
+
+VIEWS_OUT := build/views
+LAYOUT_a := build/flow/main
+LAYOUT_b := build/revb/src/build/flow/revb
+RUN_a := main
+RUN_b := revb
+REVISION_a := A
+REVISION_b := B
+VIEW_SCRIPTS := flow/views.mk flow/views.tcl flow/view_reference.tcl flow/views.py flow/settings.tcl \
+	tools/session.tcl tools/views.mk tools/tools.mk constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl $(MACRO_LIBS_FAST)
+
+.PHONY: views views-update views-check views-selftest liberty-check liberty-check-a liberty-check-b
+
+MANIFESTS := $(VIEWS_OUT)/revision_a/MANIFEST $(VIEWS_OUT)/revision_b/MANIFEST
+views: $(MANIFESTS)
+
+# The layouts are only read here. Their files are hashed rather than made prerequisites, so that a
+# changed flow script never reroutes a revision from this target.
+$(MANIFESTS:MANIFEST=views.inputs): $(VIEWS_OUT)/revision_%/views.inputs: FORCE $(MACRO_LIBS_FAST)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(foreach type,odb spef v gds,$(LAYOUT_$*)/8_finish.$(type)) $(VIEW_SCRIPTS) -- \
+		"PLATFORM_DIR=$(PLATFORM_DIR)" "LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)"
+
+# Plain SDC of one mode, which must time the layout as its source does
+define view_constraints
+	$(call view_session,views_reference_$(2),flow/view_reference.tcl,VIEW_LAYOUT=$(LAYOUT_$(1)) \
+		VIEW_SDC=constraints/$(2).sdc VIEW_REFERENCE=$(BUILD)/reference_$(2).txt VIEW_SLACK=$(BUILD)/slack_$(2).txt)
+	python3 flow/views.py sdc --source constraints/$(2).sdc --reference $(BUILD)/reference_$(2).txt \
+		--run $(RUN_$(1)) --out $(BUILD)/upmixer_$(2).sdc
+	$(call view_session,views_plain_$(2),flow/view_reference.tcl,VIEW_LAYOUT=$(LAYOUT_$(1)) \
+		VIEW_SDC=$(BUILD)/upmixer_$(2).sdc VIEW_DRIVERS=constraints/$(2).sdc VIEW_SLACK=$(BUILD)/slack_$(2)_plain.txt)
+	python3 flow/views.py same $(BUILD)/slack_$(2).txt $(BUILD)/slack_$(2)_plain.txt
+endef
+
+$(MANIFESTS): BUILD = $(@D)
+$(MANIFESTS): $(VIEWS_OUT)/revision_%/MANIFEST: $(VIEWS_OUT)/revision_%/views.inputs
+	rm -f $@
+	$(call view_constraints,$*,func)
+	$(call view_constraints,$*,shift)
+	$(call view_session,views_slow,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_CORNER=slow)
+	$(call view_session,views_typical,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_CORNER=typical)
+	$(call view_session,views_fast,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_CORNER=fast)
+	python3 flow/views.py collect --layout $(LAYOUT_$*) --run $(RUN_$*) --revision $(REVISION_$*) \
+		--tool $(PNR_TOOL) --out $(@D)
+
+# Committed copies of the abstract, the timing views and the constraints, which sign-off compares
+# with the built ones
+views-update: views
+	for revision in a b; do \
+		mkdir -p views/revision_$$revision; \
+		cp $(foreach name,upmixer.lef upmixer_*.lib upmixer_*.sdc,$(VIEWS_OUT)/revision_$$revision/$(name)) \
+			views/revision_$$revision/ || exit 1; \
+	done
+
+# Port slack through each timing view against flat timing of its layout, every corner
+CHECK_OUT := $(VIEWS_OUT)/check
+LIBERTY_PORTS := python3 -B tests/checks/liberty_ports.py
+
+define liberty_view
+	$(call view_session,$(1),tests/checks/liberty_ports.tcl,LIBERTY_SIDE=view VIEW_CORNER=$(2) LIBERTY_VIEW=$(3) \
+		LIBERTY_WRAPPER=$(CHECK_OUT)/$(4)/wrapper.v LIBERTY_SDC=$(CHECK_OUT)/$(4)/wrapper_$(2).sdc \
+		LIBERTY_REPORT=$(5))
+endef
+
+define liberty_corner
+	$(call view_session,liberty_flat_$(2),tests/checks/liberty_ports.tcl,LIBERTY_SIDE=flat VIEW_CORNER=$(2) \
+		VIEW_LAYOUT=$(LAYOUT_$(1)) LIBERTY_REPORT=$(BUILD)/flat_$(2).txt)
+	$(LIBERTY_PORTS) constraints --sdc $(VIEWS_OUT)/revision_$(1)/upmixer_func.sdc --drivers constraints/func.sdc \
+		--flat $(BUILD)/flat_$(2).txt --out $(BUILD)/wrapper_$(2).sdc
+	$(call liberty_view,liberty_view_$(2),$(2),$(VIEWS_OUT)/revision_$(1)/upmixer_$(2).lib,revision_$(1),$(BUILD)/view_$(2).txt)
+endef
+
+views-check: liberty-check-a liberty-check-b
+
+# One revision's check, named by LIBERTY_REVISION (a or b)
+liberty-check: $(addprefix liberty-check-,$(filter a b,$(LIBERTY_REVISION)))
+	@$(if $(filter a b,$(LIBERTY_REVISION)),:,echo "LIBERTY FAIL LIBERTY_REVISION must be a or b"; exit 1)
+
+liberty-check-a: BUILD = $(CHECK_OUT)/revision_a
+liberty-check-b: BUILD = $(CHECK_OUT)/revision_b
+liberty-check-a liberty-check-b: liberty-check-%: $(VIEWS_OUT)/revision_%/MANIFEST
+	@mkdir -p $(BUILD)
+	rm -f $(BUILD)/*.txt
+	$(LIBERTY_PORTS) wrapper $(VIEWS_OUT)/revision_$*/upmixer_typical.lib $(BUILD)/wrapper.v
+	$(call liberty_corner,$*,slow)
+	$(call liberty_corner,$*,typical)
+	$(call liberty_corner,$*,fast)
+	$(LIBERTY_PORTS) compare --label "revision $(REVISION_$*)" $(BUILD)
+
+# The check once on a view with one setup arc removed and once on one with a hold arc 3 ps off
+SPOILED_VIEWS := $(CHECK_OUT)/spoiled
+
+views-selftest: BUILD = $(SPOILED_VIEWS)
+views-selftest: liberty-check-a
+	@mkdir -p $(SPOILED_VIEWS)/removed $(SPOILED_VIEWS)/shifted
+	for folder in removed shifted; do cp $(CHECK_OUT)/revision_a/*.txt $(SPOILED_VIEWS)/$$folder/ || exit 1; done
+	python3 -B tests/checks/spoil_liberty.py remove fs_out_ready setup_rising \
+		$(VIEWS_OUT)/revision_a/upmixer_slow.lib $(SPOILED_VIEWS)/removed/upmixer_slow.lib
+	$(call liberty_view,liberty_removed,slow,$(SPOILED_VIEWS)/removed/upmixer_slow.lib,revision_a,$(SPOILED_VIEWS)/removed/view_slow.txt)
+	$(call expect_failure,one setup arc removed,$(LIBERTY_PORTS) compare --label spoiled $(SPOILED_VIEWS)/removed,fs_out_ready setup has no arc in the view)
+	python3 -B tests/checks/spoil_liberty.py shift job_cmd_valid hold_rising \
+		$(VIEWS_OUT)/revision_a/upmixer_slow.lib $(SPOILED_VIEWS)/shifted/upmixer_slow.lib
+	$(call liberty_view,liberty_shifted,slow,$(SPOILED_VIEWS)/shifted/upmixer_slow.lib,revision_a,$(SPOILED_VIEWS)/shifted/view_slow.txt)
+	$(call expect_failure,one hold arc 3 ps off,$(LIBERTY_PORTS) compare --label spoiled $(SPOILED_VIEWS)/shifted,job_cmd_valid hold differs by)
+	@echo "SELFTEST PASS the Liberty check failed on both spoiled views"

@@ -1,18 +1,19 @@
-# Hand-off views of the finished block, one corner a session
+# Hand-off views of the routed block: a timing view at one corner, and the abstract at typical
 source flow/settings.tcl
 set ::clock_tree_built 1
 set corner $::env(VIEW_CORNER)
-set out $::env(BUILD)/views
+set layout $::env(VIEW_LAYOUT)
 
-read_db $::env(BUILD)/8_finish.odb
+read_db $layout/8_finish.odb
 # The views' constraints leave out the port drivers, which would otherwise be counted into every arc.
-read_sdc $out/upmixer.sdc
+read_sdc $::env(BUILD)/upmixer_func.sdc
 layout_settings
-read_spef $::env(BUILD)/8_finish.spef
+read_spef $layout/8_finish.spef
 
-write_timing_model -corner $corner -library_name upmixer_$corner $out/upmixer_$corner.lib
+write_timing_model -corner $corner -library_name upmixer_$corner $::env(BUILD)/upmixer_$corner.lib
 
+# The block's grid and wiring take every layer from M1 to M9, so a top routes over none of them
+# and each layer is blocked over the whole die.
 if {$corner eq "typical"} {
-    write_abstract_lef $out/upmixer.lef
-    write_verilog $out/upmixer.v
+    write_abstract_lef -bloat_occupied_layers $::env(BUILD)/upmixer.lef
 }

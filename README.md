@@ -85,7 +85,9 @@ Open items, also in `signoff/pending` and the run records:
 | `make finish` | the whole flow to the routed database, DEF and GDS |
 | `make signoff` | rebuilds revision A from the checkout and runs the sign-off command on it |
 | `make revb` | builds the revision B tree from the patches in `eco/` (see `eco/README.rst`) |
-| `make scan-check`, `make xprop-check`, `make targets-check`, `make pins-check` | the project's own checks beside sign-off (see `tests/checks/README.rst`) |
+| `make views` | hand-off views of both revisions from their routed layouts, in `build/views/revision_a` and `build/views/revision_b` (see `views/README.rst`) |
+| `make views-update` | copies the abstracts, timing views and constraints of both revisions into `views/`, where sign-off compares them with the built ones |
+| `make scan-check`, `make xprop-check`, `make targets-check`, `make pins-check`, `make views-check` | the project's own checks beside sign-off (see `tests/checks/README.rst`) |
 | `bash .ci/run` | what CI runs on every landing (13 minutes in a fresh clone, 8 steps passed at commit 4858c95) |
 
 The project needs the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`,
@@ -107,5 +109,6 @@ checkout.
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, finish and ECO stages |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, open items |
+| `views/` | committed abstracts, timing views and constraints of both revisions |
 | `eco/` | revision B as patches on the frozen revision A |
 | `runs/` | run table and run records |
