@@ -45,6 +45,7 @@ all: finish
 include tools/tools.mk
 include tests/checks.mk
 include flow/views.mk
+include flow/report.mk
 -include eco/revb.mk
 
 $(VIEWS)/%_fast.lib: $(NLDM)/%.lib

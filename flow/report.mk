@@ -6,6 +6,6 @@ SPEF ?= $(BUILD)/8_finish.spef
 
 .PHONY: clock-report
 clock-report:
-	$(call pnr,clock_report_slow,flow/clock_report.tcl,VIEW_CORNER=slow SPEF=$(SPEF) REPORT=$(BUILD)/8_finish_clock_slow.rpt)
-	$(call pnr,clock_report_typical,flow/clock_report.tcl,VIEW_CORNER=typical SPEF=$(SPEF) REPORT=$(BUILD)/8_finish_clock_typical.rpt)
-	$(call pnr,clock_report_fast,flow/clock_report.tcl,VIEW_CORNER=fast SPEF=$(SPEF) REPORT=$(BUILD)/8_finish_clock_fast.rpt)
+	$(call view_session,clock_report_slow,flow/clock_report.tcl,VIEW_CORNER=slow SPEF=$(SPEF) REPORT=$(BUILD)/8_finish_clock_slow.rpt)
+	$(call view_session,clock_report_typical,flow/clock_report.tcl,VIEW_CORNER=typical SPEF=$(SPEF) REPORT=$(BUILD)/8_finish_clock_typical.rpt)
+	$(call view_session,clock_report_fast,flow/clock_report.tcl,VIEW_CORNER=fast SPEF=$(SPEF) REPORT=$(BUILD)/8_finish_clock_fast.rpt)
