@@ -46,13 +46,13 @@ Messages on ``fs_in``
 Every message starts with a header beat whose bits 127:124 give its type, and
 ends with the beat that has ``fs_in_last`` high.
 
-======  ==================  ==========================================================
-Type    Message             Header fields
-======  ==================  ==========================================================
-1       job                 pair in 7:0
-2       configuration write first word address in 15:0, word count in 31:16
-3       configuration read  first word address in 15:0, word count in 31:16
-======  ==================  ==========================================================
+======  ===================  ==========================================================
+Type    Message              Header fields
+======  ===================  ==========================================================
+1       job                  pair in 7:0
+2       configuration write  first word address in 15:0, word count in 31:16
+3       configuration read   first word address in 15:0, word count in 31:16
+======  ===================  ==========================================================
 
 Job message
 -----------
@@ -137,8 +137,17 @@ The frame store and scheduler must treat a report with status bit 0 as a
 failed hop: the result's context and tail are not stored, and the pair keeps
 its previous context.
 
+The block keeps a command for every pair, so all 256 pairs can be commanded
+at once, ahead of their job messages.
+
 The block keeps up to two reports that ``job_done_ready`` has not taken. A
-third finished job holds its last result beat until a report leaves.
+report waits from the cycle in which the last beat of its result is accepted.
+While two wait, the next job result is sent up to its last audio beat (beat
+384 of the message), and its first tail beat (beat 385) is offered only after
+a report has been taken. Messages behind that result wait with it, since
+``fs_out`` keeps message order, and a third report never waits. For example,
+with reports 1 and 2 waiting, the result of job 3 sends its header, context
+and audio beats and then stops until the scheduler takes report 1.
 
 Ordering of requests
 ====================

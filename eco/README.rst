@@ -114,7 +114,7 @@ as committed, with Verilator 5.046.
 ==================================================  ===============================================
 Run                                                 Result
 ==================================================  ===============================================
-``compare_cases.py`` in ``apply.sh``                46,632 lines agree, 2 capability words read B
+``compare_cases.py`` in ``apply.sh``                386,591 lines agree, 2 capability words read B
 ``python3 -m pytest tests/test_model.py``           20 passed (three of them new)
 ``tests/unit/stats/run.sh``                         pass, 4,112 bins and 1,024 context beats, and
                                                     every comparison fails on its bad input

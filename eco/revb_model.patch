@@ -178,8 +178,8 @@
              continue
          first, count = int(fields[1]), int(fields[2])
          lines.append(beat_lines([case.beats[first:first + count]]))
-@@ -297,6 +299,152 @@
-         case.job(pair, [model.header(model.TYPE_JOB, pair)])
+@@ -335,6 +337,152 @@
+     check_results_differ(case)
  
  
 +def even_tones(rng, samples, level_db, tones, floor_db):
@@ -331,7 +331,7 @@
  def reset_segments(block, trace):
      first = Case("reset", block, trace)
      first.write(0, model.hann_window_words())
-@@ -321,6 +469,7 @@
+@@ -359,6 +507,7 @@
      "errors": errors_case,
      "levels": levels_case,
      "tones": tones_case,
@@ -448,7 +448,7 @@
  ``unknown``), the index of its first beat in ``fs_in.hex`` and its beat count,
  and for a job the pair of its header. A ``command`` line gives the pair of a
  job command in its last field. The command is issued before the ``fs_in`` beat
-@@ -80,6 +82,13 @@
+@@ -82,6 +84,13 @@
                  channels over incoherent noise, once with the reset seeds (pair
                  60) and once with seeds whose phase at bin 0 would be a quarter
                  turn (pair 61).
@@ -459,10 +459,10 @@
 +                loud tone joins the left channel of pair 80 (bin 100) and the
 +                right channel of pair 81 (bin 151). The ratio is then set to 0
 +                and pair 80 runs a sixth hop.
- ``pairs``       A job for pair 0 with its full message, then a job for each of
-                 pairs 1 to 255 in order, cut at beat 0 so that the header is
-                 its only beat. Every pair is commanded exactly once. The cut
-@@ -112,6 +121,23 @@
+ ``pairs``       A job for pair 0 with its full message, then 511 jobs cut at
+                 beat 16, each with its header and the first 32 samples of a
+                 random frame. Pairs 1 to 255 are each commanded just before
+@@ -120,6 +129,23 @@
  and the seeds, reads pan curve word 16, and reissues the job for pair 70. Its
  expected outputs come from the reset values of every register.
  

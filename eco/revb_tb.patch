@@ -1,6 +1,6 @@
 --- a/tb/upmixer_tb.sv
 +++ b/tb/upmixer_tb.sv
-@@ -145,6 +145,7 @@
+@@ -155,6 +155,7 @@
    string first_failure = "";
    bit    run_over = 1'b0;
    int    lanes_read = 0;
@@ -8,7 +8,7 @@
    longint cycle = 0;
  
    // Random numbers
-@@ -513,8 +514,8 @@
+@@ -501,8 +502,8 @@
          if (out_kind[out_position] == KIND_CAPABILITY) begin
            lanes_read <= int'(fs_out_data[7:4]);
            if (fs_out_last !== expected[128] || fs_out_data[127:32] !== 96'h0 || fs_out_data[15:8] !== 8'h01 ||
@@ -19,7 +19,7 @@
          end else if (got !== expected[128:0]) begin
            note_failure($sformatf("fs_out beat %0d (%s of a type %0d message): expected %h, got %h",
                                   out_position, section_name(kind, beat), kind, expected[128:0], got));
-@@ -778,7 +779,8 @@
+@@ -807,7 +808,8 @@
  
    // Case description
    // Each line of case.txt names a message of fs_in.hex by its first beat and
@@ -29,15 +29,15 @@
    task automatic check_message(input string path, input int line_number, input string word,
                                 input int first, input int position, input int count, input int pair);
      logic [3:0] kind;
-@@ -814,6 +816,7 @@
+@@ -843,6 +845,7 @@
      int    length;
      int    pair;
      int    covered;
 +    logic [3:0] revision;
+     bit    pending [256];
+     int    jobs_commanded [256];
  
-     base = {"tests/cases/", folder, "/", prefix};
- 
-@@ -832,6 +835,7 @@
+@@ -867,6 +870,7 @@
      handle = $fopen(path, "r");
      line_number = 0;
      covered = 0;
@@ -45,7 +45,7 @@
      while ($fgets(line, handle) != 0) begin
        line_number = line_number + 1;
        word = "";
-@@ -841,7 +845,10 @@
+@@ -876,7 +880,10 @@
        void'($sscanf(line, "%s %d %d %d", word, position, length, pair));
        if (word == "")
          continue;
@@ -54,10 +54,10 @@
 +        if (line_number != 1 || $sscanf(line, "%s %h", word, revision) != 2 || !(revision inside {4'hA, 4'hB}))
 +          abort_run($sformatf("%s line %0d: not understood", path, line_number));
 +      end else if (word == "command") begin
-         if (length != 0 || pair < 0 || pair > 255 || position < 0 || first + position >= in_count ||
-             in_beat[first + position][127:124] != TYPE_JOB || int'(in_beat[first + position][7:0]) != pair)
-           abort_run($sformatf("%s line %0d: command is not followed by a job of pair %0d", path, line_number, pair));
-@@ -860,6 +867,9 @@
+         if (length != 0 || pair < 0 || pair > 255 || command_count >= COMMAND_LIMIT)
+           abort_run($sformatf("%s line %0d: not understood", path, line_number));
+         if (position != covered || position >= count)
+@@ -907,6 +914,9 @@
        end
      end
      $fclose(handle);
@@ -66,8 +66,8 @@
 +    expected_revision = revision;
      if (covered != count)
        abort_run($sformatf("%s describes %0d of the %0d beats of fs_in.hex", path, covered, count));
-     program_index();
-@@ -1137,6 +1147,7 @@
+     for (int p = 0; p < 256; p++)
+@@ -1210,6 +1220,7 @@
        "errors":       run_errors();
        "levels":       run_plain("levels");
        "tones":        run_plain("tones");
@@ -77,7 +77,7 @@
        "resetrandom":  run_reset_random();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -55,7 +55,8 @@
+@@ -59,7 +59,8 @@
                               the last tick divided by 64. Both allow for the
                               synchronizer and for a stamp taken up to 12
                               cycles after the last result beat.
@@ -87,28 +87,30 @@
  Reset window                 ``fs_in_ready``, ``job_cmd_ready``,
                               ``fs_out_valid`` and ``job_done_valid`` are low
                               at every clock edge from the fifth after
-@@ -75,9 +76,10 @@
-                              waits for something, or a run passes 400,000
-                              cycles (1,600,000 in the pairs run).
+@@ -87,10 +88,11 @@
+                              cycles (3,200,000 in the pairs run).
  Vectors                      A missing file, a line that is not a beat or a
--                             report, an empty ``fs_in.hex``, or a
--                             ``case.txt`` line that does not match its
--                             message in ``fs_in.hex`` fails the run.
-+                             report, an empty ``fs_in.hex``, a ``case.txt``
-+                             that names no revision, or a ``case.txt`` line
-+                             that does not match its message in
-+                             ``fs_in.hex`` fails the run.
+                              report, an empty ``fs_in.hex``, a ``case.txt``
+-                             line that does not match its message in
+-                             ``fs_in.hex``, or a command that does not stand
+-                             right before a message or is followed by no job
+-                             of its pair fails the run.
++                             that names no revision, a ``case.txt`` line that
++                             does not match its message in ``fs_in.hex``, or
++                             a command that does not stand right before a
++                             message or is followed by no job of its pair
++                             fails the run.
  ===========================  ================================================
  
  The internal reset is taken to act from the fifth edge that samples ``rst_n``
-@@ -103,6 +105,7 @@
+@@ -124,6 +126,7 @@
  ``+test=errors``                         errors      Reports are held while the unknown messages pass.
  ``+test=levels``                         levels      No stalls.
  ``+test=tones``                          tones       No stalls.
 +``+test=transient``                      transient   No stalls. The transient detector on two pairs.
- ``+test=pairs``                          pairs       No stalls. One job for every pair, so a command
-                                                      lost for any single pair leaves its job
-                                                      uncommanded and its report missing.
+ ``+test=pairs``                          pairs       No stalls. In the first phase every pair is
+                                                      commanded just before its job, so a command lost
+                                                      for any single pair leaves its job uncommanded and
 --- a/design.json
 +++ b/design.json
 @@ -67,7 +67,8 @@

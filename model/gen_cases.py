@@ -245,6 +245,10 @@ def errors_case(case):
     case.job(34, Stream(programme(rng, 2 * model.HALF)).message(34)[:301])
     good(35)
 
+    # job cut to its header, which runs on the memories that job 35 left
+    case.command(40)
+    case.job(40, [model.header(model.TYPE_JOB, 40)])
+
     # window write cut, last beat at index 20
     other_window = [min(0xFFFF, w + 0x2000) | (min(0xFFFF, w + 0x2000) << 16)
                     for w in range(0, 0x10000, 0x100)]
@@ -284,17 +288,51 @@ def tones_case(case):
     case.stream_job(61, Stream(samples))
 
 
+# The cut jobs of the pairs case bring their own first frame beats, so that no
+# two results match and a result sent for the wrong job fails. Sixteen beats
+# keep fs_in.hex short, and the window is already some 4% of full scale at
+# their last samples.
+CUT_FRAME_BEATS = 16
+
+
+def cut_job(rng, pair):
+    samples = [(rng.randrange(-(1 << 23), 1 << 23), rng.randrange(-(1 << 23), 1 << 23))
+               for _ in range(2 * CUT_FRAME_BEATS)]
+    frame = samples + [(0, 0)] * (model.POINTS - len(samples))
+    return model.job_message(pair, frame, [0] * model.HALF, [0] * model.WORDS)[:1 + CUT_FRAME_BEATS]
+
+
+def check_results_differ(case):
+    """Every job result must differ from every other in its context, audio and tail sections."""
+    messages, _ = case.outputs()
+    results = [beats for beats in messages if beats[0] >> 124 == model.TYPE_JOB]
+    for name, first, end in (("context", 1, 129), ("audio", 129, 385), ("tail", 385, 641)):
+        if len({tuple(beats[first:end]) for beats in results}) != len(results):
+            raise AssertionError(f"{case.name}: two job results share their {name} beats")
+
+
 def pairs_case(case):
     case.write(0, model.hann_window_words())
+    rng = random.Random(808)
 
     # A full job fills the frame, context and tail memories for the cut jobs behind it.
-    stream = Stream(programme(random.Random(808), 2 * model.HALF))
+    stream = Stream(programme(rng, 2 * model.HALF))
     case.stream_job(0, stream)
 
-    # a command and a header-only job for each of pairs 1 to 255
+    # pairs 1 to 255, each commanded just before its job
     for pair in range(1, 256):
         case.command(pair)
-        case.job(pair, [model.header(model.TYPE_JOB, pair)])
+        case.job(pair, cut_job(rng, pair))
+
+    # every pair commanded ahead of its job, and the jobs in another order
+    order = list(range(256))
+    rng.shuffle(order)
+    for pair in range(256):
+        case.command(pair)
+    for pair in order:
+        case.job(pair, cut_job(rng, pair))
+
+    check_results_differ(case)
 
 
 def reset_segments(block, trace):

@@ -4,8 +4,9 @@
 module upmixer_tb;
 
   // Sizes and limits
-  localparam int BEAT_LIMIT = 1 << 18;
+  localparam int BEAT_LIMIT = 1 << 19;
   localparam int REPORT_LIMIT = 1 << 12;
+  localparam int COMMAND_LIMIT = 1 << 12;
   localparam int TICK_LIMIT = 1 << 12;
   localparam int IDLE_LIMIT = 40000;
   localparam int PRINT_LIMIT = 6;
@@ -115,7 +116,6 @@ module upmixer_tb;
 
   // Program: beats to send, beats and reports to expect
   logic [131:0] in_beat     [BEAT_LIMIT];
-  byte          in_commands [BEAT_LIMIT];
   int           in_barrier  [BEAT_LIMIT];
   int           next_barrier = 0;
   int           last_unknown_end = 0;
@@ -126,6 +126,16 @@ module upmixer_tb;
   int           out_count = 0;
   logic [9:0]   done_report [REPORT_LIMIT];
   int           done_count = 0;
+
+  // Commands in case.txt order, the commands and reports that each fs_in
+  // beat waits for, and the beat from which each command may go
+  logic [7:0]   command_pair    [COMMAND_LIMIT];
+  int           command_place   [COMMAND_LIMIT];
+  int           command_start   [COMMAND_LIMIT];
+  int           command_reports [COMMAND_LIMIT];
+  int           command_count = 0;
+  int           in_command_need [BEAT_LIMIT];
+  int           in_report_need  [BEAT_LIMIT];
 
   // Vector file buffers
   logic [131:0] file_beat   [BEAT_LIMIT];
@@ -294,10 +304,7 @@ module upmixer_tb;
 
   // Job command driver
   int  command_generation = 0;
-  int  command_target = -1;
-  int  command_left = 0;
-  int  command_done_position = -1;
-  int  pair_commanded [256] = '{default: 0};
+  int  command_next = 0;
   logic [31:0] command_random;
 
   // Input stream driver
@@ -326,37 +333,28 @@ module upmixer_tb;
   logic [15:0] hop_base = 16'h0;
   logic [31:0] done_random;
 
-  function automatic bit pair_free(input logic [7:0] pair);
-    return pair_commanded[pair] == pair_reported[pair];
+  // A command goes once the header of the last job before its place has been
+  // sent and its pair has given every report that the model gave before it.
+  // Later commands wait behind it, so they leave in case.txt order.
+  function automatic bit command_may_go(input int index, input bit restart);
+    if ((restart ? 0 : in_position) < command_start[index])
+      return 1'b0;
+    return (restart ? 0 : pair_reported[command_pair[index]]) >= command_reports[index];
   endfunction
 
   always @(posedge clk) begin : command_driver
-    int  target;
-    int  left;
-    int  position;
-    int  next;
-    bit  restart;
+    int next;
+    bit restart;
 
-    target = command_target;
-    left = command_left;
-    position = in_position;
+    next = command_next;
     restart = (command_generation != generation);
 
     if (restart) begin
       command_generation <= generation;
-      target = -1;
-      left = 0;
-      position = 0;
-      command_done_position <= -1;
-      for (int p = 0; p < 256; p++)
-        pair_commanded[p] <= 0;
+      next = 0;
     end else if (job_cmd_valid && job_cmd_ready === 1'b1 && !command_force) begin
       commands_moved_total <= commands_moved_total + 1;
-      left = left - 1;
-      if (left == 0) begin
-        command_done_position <= target;
-        pair_commanded[job_cmd_pair] <= pair_commanded[job_cmd_pair] + 1;
-      end
+      next = next + 1;
     end
 
     command_random = scramble(command_random);
@@ -364,35 +362,25 @@ module upmixer_tb;
     if (command_force && !restart) begin
       job_cmd_valid <= 1'b1;
       job_cmd_pair <= command_force_pair;
+    end else if (link_enable && next < command_count && command_may_go(next, restart)) begin
+      job_cmd_valid <= 1'b1;
+      job_cmd_pair <= command_pair[next];
     end else begin
-      if (left == 0 && link_enable && position < in_count) begin
-        next = in_next_job[position];
-        if (next < in_count && next != target && in_commands[next] > 0 && (restart || pair_free(in_beat[next][7:0]))) begin
-          target = next;
-          left = int'(in_commands[next]);
-        end
-      end
-      if (left > 0 && link_enable) begin
-        job_cmd_valid <= 1'b1;
-        job_cmd_pair <= in_beat[target][7:0];
-      end else begin
-        job_cmd_valid <= 1'b0;
-        job_cmd_pair <= command_random[7:0];
-      end
+      job_cmd_valid <= 1'b0;
+      job_cmd_pair <= command_random[7:0];
     end
 
-    command_target <= target;
-    command_left <= left;
+    command_next <= next;
   end
 
+  // An uncommanded job also waits for its pair's earlier reports, so that it
+  // meets no command still open for an earlier job.
   function automatic bit beat_may_go(input int position, input bit restart);
     if (in_barrier[position] > (restart ? 0 : out_position))
       return 1'b0;
-    if (in_next_job[position] != position)
-      return 1'b1;
-    if (in_commands[position] > 0)
-      return !restart && command_done_position == position;
-    return restart || pair_free(in_beat[position][7:0]);
+    if (in_command_need[position] > (restart ? 0 : command_next))
+      return 1'b0;
+    return (restart ? 0 : pair_reported[in_beat[position][7:0]]) >= in_report_need[position];
   endfunction
 
   always @(posedge clk) begin : input_driver
@@ -534,6 +522,31 @@ module upmixer_tb;
     end
   end
 
+  // Most commands outstanding at once
+  int outstanding_peak = 0;
+  longint outstanding_peak_cycle = 0;
+
+  always @(posedge clk) begin : outstanding_count
+    if (checking && command_generation == generation && done_generation == generation &&
+        command_next - done_position > outstanding_peak) begin
+      outstanding_peak <= command_next - done_position;
+      outstanding_peak_cycle <= cycle;
+    end
+  end
+
+  // Report hold
+  // While two finished jobs wait for their reports, the next result runs up
+  // to its last audio beat, and none of its tail beats may be offered.
+  localparam int RESULT_TAIL_BEAT = 385;
+
+  always @(posedge clk) begin : report_hold_check
+    if (checking && out_generation == generation && done_generation == generation &&
+        fs_out_valid === 1'b1 && out_message_type == TYPE_JOB && out_message_beat >= RESULT_TAIL_BEAT &&
+        results_done - done_position >= 2)
+      note_failure($sformatf("fs_out beat %0d (%s of a result) offered while %0d reports wait",
+                             out_position, section_name(TYPE_JOB, out_message_beat), results_done - done_position));
+  end
+
   // Report monitor
   localparam longint STAMP_EARLY = 2;
   localparam longint STAMP_LATE = 12;
@@ -638,6 +651,7 @@ module upmixer_tb;
     $display("NOTE %0d reset releases, %0d commands and %0d fs_in beats taken in the first cycle after one",
              releases, first_cycle_commands, first_cycle_beats);
     $display("NOTE %0d report stamps checked against %0d ticks", stamps_checked, tick_count);
+    $display("NOTE at most %0d commands outstanding at once, first at cycle %0d", outstanding_peak, outstanding_peak_cycle);
     $display("SUMMARY test %s: %0d fs_in beats, %0d fs_out beats, %0d reports, %0d commands, %0d cycles, %0d failures",
              test_name, in_moved_total, out_moved_total, done_moved_total, commands_moved_total, cycle, failures);
     if (failures == 0)
@@ -702,17 +716,32 @@ module upmixer_tb;
     in_count = 0;
     out_count = 0;
     done_count = 0;
+    command_count = 0;
   endfunction
 
   function automatic void program_index();
     bit at_start;
     int next;
+    int last_job;
+    int command;
     next = in_count;
     for (int i = in_count - 1; i >= 0; i--) begin
       at_start = (i == 0) || in_beat[i - 1][128];
       if (at_start && in_beat[i][127:124] == TYPE_JOB)
         next = i;
       in_next_job[i] = next;
+    end
+
+    last_job = -1;
+    command = 0;
+    for (int i = 0; i < in_count; i++) begin
+      while (command < command_count && command_place[command] == i) begin
+        command_start[command] = last_job + 1;
+        command = command + 1;
+      end
+      in_command_need[i] = command;
+      if (in_next_job[i] == i)
+        last_job = i;
     end
   endfunction
 
@@ -722,7 +751,7 @@ module upmixer_tb;
     logic [127:0] header;
     header = {TYPE_READ, 92'h0, 16'(count), 16'(address)};
     in_beat[in_count] = {4'h1, header};
-    in_commands[in_count] = 0;
+    in_report_need[in_count] = 0;
     in_barrier[in_count] = next_barrier;
     in_count = in_count + 1;
     out_beat[out_count] = {4'h0, header};
@@ -814,15 +843,21 @@ module upmixer_tb;
     int    length;
     int    pair;
     int    covered;
+    bit    pending [256];
+    int    jobs_commanded [256];
 
     base = {"tests/cases/", folder, "/", prefix};
+    for (int p = 0; p < 256; p++) begin
+      pending[p] = 1'b0;
+      jobs_commanded[p] = 0;
+    end
 
     first = in_count;
     read_beats({base, "fs_in.hex"}, count);
     for (int i = 0; i < count; i++) begin
       in_beat[first + i] = file_beat[i];
       in_barrier[first + i] = (i == 0) ? next_barrier : 0;
-      in_commands[first + i] = 0;
+      in_report_need[first + i] = 0;
     end
     next_barrier = 0;
     in_count = first + count;
@@ -842,10 +877,16 @@ module upmixer_tb;
       if (word == "")
         continue;
       if (word == "command") begin
-        if (length != 0 || pair < 0 || pair > 255 || position < 0 || first + position >= in_count ||
-            in_beat[first + position][127:124] != TYPE_JOB || int'(in_beat[first + position][7:0]) != pair)
-          abort_run($sformatf("%s line %0d: command is not followed by a job of pair %0d", path, line_number, pair));
-        in_commands[first + position] = in_commands[first + position] + 1;
+        if (length != 0 || pair < 0 || pair > 255 || command_count >= COMMAND_LIMIT)
+          abort_run($sformatf("%s line %0d: not understood", path, line_number));
+        if (position != covered || position >= count)
+          abort_run($sformatf("%s line %0d: command before beat %0d, expected one before the message at beat %0d",
+                              path, line_number, position, covered));
+        command_pair[command_count] = 8'(pair);
+        command_place[command_count] = first + position;
+        command_reports[command_count] = jobs_commanded[pair];
+        command_count = command_count + 1;
+        pending[pair] = 1'b1;
       end else if (word inside {"job", "write", "read", "unknown"}) begin
         if (position != covered)
           abort_run($sformatf("%s line %0d: message at beat %0d, expected one at beat %0d", path, line_number, position, covered));
@@ -854,6 +895,12 @@ module upmixer_tb;
         check_message(path, line_number, word, first, position, length, pair);
         if (word == "unknown")
           last_unknown_end = first + position + length;
+        if (word == "job" && pending[pair]) begin
+          jobs_commanded[pair] = jobs_commanded[pair] + 1;
+          pending[pair] = 1'b0;
+        end else if (word == "job") begin
+          in_report_need[first + position] = jobs_commanded[pair];
+        end
         covered = position + length;
       end else begin
         abort_run($sformatf("%s line %0d: not understood", path, line_number));
@@ -862,6 +909,9 @@ module upmixer_tb;
     $fclose(handle);
     if (covered != count)
       abort_run($sformatf("%s describes %0d of the %0d beats of fs_in.hex", path, covered, count));
+    for (int p = 0; p < 256; p++)
+      if (pending[p])
+        abort_run($sformatf("%s: a command for pair %0d is followed by no job of that pair", path, p));
     program_index();
 
     read_reports({base, "done.hex"}, reports);
@@ -894,10 +944,8 @@ module upmixer_tb;
   endtask
 
   task automatic reset_end();
-    int first_job;
-    first_job = (in_count > 0) ? in_next_job[0] : 0;
-    if (first_job < in_count && in_commands[first_job] > 0) begin
-      command_force_pair = in_beat[first_job][7:0];
+    if (command_count > 0 && command_start[0] == 0 && command_reports[0] == 0) begin
+      command_force_pair = command_pair[0];
       command_force = 1'b1;
     end
     repeat (RESET_LOW_CYCLES - RESET_DELAY) @(negedge clk);
@@ -977,10 +1025,12 @@ module upmixer_tb;
   endfunction
 
   // Reports are held from the first finished job until two wait and fs_out
-  // has stopped for a while, so the third job's last beat must stay back.
+  // has stopped for a while. The next result must have stopped exactly at its
+  // first tail beat.
   task automatic run_backpressure();
     int waited;
     int last_beat;
+    int tail_beat;
     int still;
     int seen;
     set_stalls(30, 60, 50);
@@ -995,7 +1045,12 @@ module upmixer_tb;
       @(negedge clk);
       waited = waited + 1;
     end
+    if (results_done - done_position < 2)
+      abort_run($sformatf("reports held for %0d cycles, but two finished jobs never waited", waited));
     last_beat = next_result_end();
+    if (last_beat >= out_count)
+      abort_run("no job result follows the two that wait for their reports");
+    tail_beat = last_beat - 255;
     still = 0;
     while (still < 2000) begin
       seen = out_position;
@@ -1003,29 +1058,47 @@ module upmixer_tb;
       waited = waited + 1;
       still = (out_position == seen) ? still + 1 : 0;
     end
-    $display("NOTE reports held for %0d cycles with %0d finished jobs waiting, fs_out stopped at beat %0d, the next result ends at beat %0d",
-             waited, results_done - done_position, out_position, last_beat);
+    $display("NOTE reports held for %0d cycles with %0d finished jobs waiting, fs_out stopped at beat %0d, the next result's tail starts at beat %0d",
+             waited, results_done - done_position, out_position, tail_beat);
+    if (out_position != tail_beat)
+      note_failure($sformatf("with two reports waiting fs_out stopped at beat %0d, expected the stop at beat %0d, the next result's first tail beat",
+                             out_position, tail_beat));
     done_hold = 1'b0;
     wait_program_done();
   endtask
 
-  // The pairs case runs 256 jobs, far beyond the usual cycle limit.
+  // The pairs case runs 512 jobs, far beyond the usual cycle limit. Every
+  // pair must be listed in done.hex and reported as often as it is listed.
   task automatic run_pairs();
+    int listed [256];
     int wrong;
     int first_wrong;
-    cycle_limit = 1600000;
-    run_plain("pairs");
+    cycle_limit = 3200000;
+    initial_reset();
+    build_program("pairs", "");
+    for (int p = 0; p < 256; p++)
+      listed[p] = 0;
+    for (int i = 0; i < done_count; i++)
+      listed[done_report[i][7:0]] = listed[done_report[i][7:0]] + 1;
+    for (int p = 0; p < 256; p++)
+      if (listed[p] == 0)
+        abort_run($sformatf("pair %0d has no report in done.hex", p));
+    reset_end();
+    wait_program_done();
+
+    if (outstanding_peak < 256)
+      note_failure($sformatf("at most %0d commands were outstanding at once, where every pair should be", outstanding_peak));
     wrong = 0;
     first_wrong = -1;
     for (int p = 0; p < 256; p++)
-      if (pair_reported[p] != 1) begin
+      if (pair_reported[p] != listed[p]) begin
         wrong = wrong + 1;
         if (first_wrong < 0)
           first_wrong = p;
       end
     if (wrong > 0)
-      note_failure($sformatf("%0d pairs not reported exactly once, the first is pair %0d with %0d reports",
-                             wrong, first_wrong, pair_reported[first_wrong]));
+      note_failure($sformatf("%0d pairs not reported as often as done.hex lists them, the first is pair %0d with %0d reports of %0d",
+                             wrong, first_wrong, pair_reported[first_wrong], listed[first_wrong]));
   endtask
 
   task automatic run_errors();
