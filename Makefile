@@ -131,10 +131,11 @@ picture: $(BUILD)/8_finish.odb
 		openroad -exit -no_init -no_splash flow/picture.tcl >> $(BUILD)/logs/picture.log 2>&1
 	magick $(BUILD)/layout_plain.png -colors 64 PNG8:doc/layout.png
 
-# Whole sign-off of revision A on the main run, whose files signoff/upmixer.toml names
+# Both revisions to GDS, their views, one whole sign-off run each and the own checks on each final layout.
+# Ends with a summary of every verdict and fails when one fails.
+SIGNOFF_JOBS ?= 4
 signoff:
-	$(MAKE) finish RUN=main
-	signoff run signoff/upmixer.toml -j $(THREADS) --out build/flow/main/signoff
+	python3 flow/signoff_block.py --threads $(THREADS) --jobs $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
 
 # Model tests and unit testbenches
 test:

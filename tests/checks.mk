@@ -13,7 +13,7 @@ GATE_MODEL := $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 PINS_REFERENCE ?= build/flow/main/8_finish.def
 PINS_REVISION ?= build/flow/revb/8_finish.def
 
-.PHONY: scan-check scan-check-final xprop-rtl xprop-check targets-check pins-check verif-selftest
+.PHONY: scan-check scan-check-final xprop-rtl xprop-check xprop-check-final targets-check pins-check verif-selftest
 
 # Scan shift
 SCAN_CHECK = python3 -B tests/scan/scan_check.py --chains $(BUILD)/5_place_chains.txt \
@@ -38,6 +38,9 @@ xprop-check: $(BUILD)/5_place.odb
 	$(XPROP_RTL) --out $(VERIF)/xprop/rtl || status=1; \
 	$(XPROP_NETLIST) --netlist $(BUILD)/5_place.v --out $(VERIF)/xprop/5_place || status=1; \
 	exit $$status
+
+xprop-check-final: $(BUILD)/8_finish.odb
+	$(XPROP_NETLIST) --netlist $(BUILD)/8_finish.v --out $(VERIF)/xprop/8_finish
 
 # Targets that sign-off does not measure
 targets-check: $(BUILD)/8_finish.odb
