@@ -10,53 +10,62 @@ each channel with the updated context. It is one flat ASAP7 block at
 1.125 GHz with 14 SRAM macros. Revision A is the base design and revision B
 adds transient-aware smoothing in the same outline and pins.
 
-![Revision A, routed](doc/layout.png)
+![Revision A, placed: macros, channels and pin edges](doc/floorplan.png)
+
+The picture shows revision A after placement, with the routing hidden: the
+frame store and window memory at the west edge, the eight register files in
+two columns around the lane channel, the context and bin statistics memories
+beside the statistics and steering channel, and the tail memory at the east
+edge. The link pins run along the north edge, the job pins along the west
+edge and the clock, reset, tick and scan pins along the south edge. The
+routed layout is in `doc/layout.png`.
 
 ## Targets and results
 
-Revision A figures come from `make finish` and `signoff run --record` on a
-clean clone of commit b39baea (run `main`). Revision B figures come from the
-revision B tree built by `make revb` from commit c1628b0 and routed there (run
-`revb`, `signoff run -D revision=b`). The specification's limits are locked in
+Revision A's figures come from its whole sign-off run on the main run
+(commit b39baea, repeated from a clean clone with the same figures), revision
+B's from its recorded whole run (run `revb`, routed from commit c1628b0).
+Revision A's coverage is that of the current testbench (sign-off's coverage
+check at commit aba6523), and the timing view figures come from
+`make signoff` at commit c498ec2. The specification's limits are locked in
 `signoff/upmixer.limits.toml`.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
 | Clock, functional mode | 1.125 GHz (888 ps) at SS 0.63 V 100 C with 5% OCV | setup slack +24.7 ps | +35.8 ps |
 | Hold, SS and FF, both modes | 0 ps or better | +6.7 ps | +5.0 ps |
-| Scan shift mode | 200 MHz | setup slack +794 ps | passes |
+| Scan shift mode | 200 MHz | met | met |
 | Pair-hop cycles, sustained workload, two lanes | 5,500 | 5,295 | 5,295 |
 | Port budgets (`fs_*` 580 ps, `job_*` 400 ps) | as locked | met, port skew 6.6 ps | met, 6.4 ps |
 | Static IR drop, each rail | 3% | 2.69% | 2.67% |
 | SLVT share of cells | 28% | 9.6% | 17.9% |
 | Routing layers | M1 to M7 | M2 to M7 used | M2 to M7 used |
 | Utilization of the scan netlist | 49% at freeze, near 53% for B | 48.97% | 49.04% |
-| Outline | about 1.4:1, fixed at freeze | 225.67 x 162.54 um (1.39:1) | identical |
+| Die area, fixed at freeze | 36,680 um2 | 36,679.75 um2 (225.666 x 162.540 um, 1.39:1) | identical |
 | Pins of B against A | equal | reference | 354 of 354 equal |
 | Synthesized cells | 47,000 estimated, 141,000 allowed | 91,230 | 90,975 |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
-| Coverage, lines and branches | 90% | 98.3%, 96.3% | 98.5%, 96.5% |
+| Coverage, lines and branches | 90% | 98.3%, 96.6% | 98.5%, 96.5% |
 | Mutants caught, all and control | 85%, 70% | 90%, 90% | 90%, 90% |
+| Timing views against flat timing, every port | 2 ps | 0.66 ps | 0.60 ps |
 | Power at the workload, TT | | 156.3 mW | 157.1 mW |
 
 ## Status
 
-Revision A is signed off: a whole run of the sign-off command gave
-`SIGNOFF PASS upmixer-a: 28 passed` (excerpt in `runs/signoff-main.rst`).
-The project's own checks passed on the same layout: the scan shift through all
-16 chains of the final netlist, the four-state reset check of the RTL and the
-placed netlist, SLVT share and outline aspect. The RTL was frozen at commit
-b43ddb9, with the core outline fixed at 221.35 x 158.22 um (die
-225.67 x 162.54 um, 36,680 um2).
+Both revisions are signed off. Revision A's whole run gave
+`SIGNOFF PASS upmixer-a: 28 passed`, and revision B's, routed in revision A's
+frozen outline, `SIGNOFF PASS upmixer-b: 28 passed` with `frozen` (ports,
+pins, pin order and outline) among the checks. The project's own checks pass
+on both final layouts: the scan shift through all 16 chains, the four-state
+reset of the RTL and the final netlist, the SLVT share, the outline aspect,
+the timing views against flat timing, and revision B's pins against revision
+A's. The RTL was frozen at commit b43ddb9, with the core outline fixed at
+221.35 x 158.22 um. The run records in `runs/` give the details, and the
+physical integration data (pins, supplies, layers, clock latency, budgets,
+IR drop share, scan chains) is in the integration notes, section Physical
+integration.
 
-Revision B is signed off in revision A's outline: a whole run gave
-`SIGNOFF PASS upmixer-b: 28 passed`, with `frozen` (ports, pins, pin order
-and outline against revision A's final DEF) among the checks, and its pins
-equal revision A's (`make pins-check`). The run record is `runs/revb.rst`.
-Revision A remains reproducible from its own commit (tag `rev-a`): a clean
-clone of b39baea rebuilt it to the same recorded figures.
-
-Open items, also in `signoff/pending` and the run records:
+Open items:
 
 * The design is about twice the estimated size (91,000 cells against
   47,000), mostly in the 64-bit statistics path and the output FIFO. The
@@ -64,17 +73,30 @@ Open items, also in `signoff/pending` and the run records:
   estimate was not.
 * Revision B's extra logic is small, so its utilization is 49.04%, not the
   53% the requirements expected.
-* The imaginary cross-bin loop closed with 17.4 ps of slack at placement in
-  revision A, not the 60 ps kept for revision B's restart multiplexer
-  (`cross_bin_slack`). Revision B then met timing with the multiplexer in.
-* The macros have typical timing views only, so paths through them are
-  estimates with a 10% derate. LVS on ASAP7 traces metal to the cells' pins,
-  and the macros have no layout.
-* Five mutants survive within the bars. Three change only a hold path or a
+* The macros have typical timing views only, so paths through them, their
+  power and the IR drop are estimates with a 10% derate. LVS on ASAP7 traces
+  metal to the cells' pins and extracts no device, the macros have no
+  layout, and DRC runs on the windows that sign-off samples (79 of 391).
+* Five mutants survive within the bars: three change only a hold path or a
   read in the first cycle of reset that no port can see, and two are
-  equivalent (a clock-gate enable held on, and a decoder branch with the same
-  outcome). The analysis is in `tests/checks/README.rst`.
-* Weaknesses of the bench are listed in `tb/README.rst`.
+  equivalent. The analysis is in Own verification checks, section Surviving
+  mutants.
+* The bench's remaining weaknesses are listed in Top-level testbench,
+  section Weaknesses, and those of the timing views in Hand-off views.
+
+## Releases
+
+Release points are listed in `runs/releases.csv`, since tags do not travel
+with a clone of the branch. `make tags` recreates them as annotated tags in
+any clone.
+
+| Tag | Commit | Release |
+|---|---|---|
+| `rev-a` | b39baea | revision A signed off |
+| `rev-b` | 4858c95 | revision B signed off in revision A's outline |
+
+Revision A rebuilds from its tag to identical layout files and its recorded
+figures (run record Release points and revision A from its tag).
 
 ## Building and testing
 
@@ -82,33 +104,33 @@ Open items, also in `signoff/pending` and the run records:
 |---|---|
 | `make test` | model tests and the unit testbenches |
 | `make place` | synthesis to detailed placement (run `main` by default, `RUN=name` for another) |
-| `make finish` | the whole flow to the routed database, DEF and GDS |
-| `make signoff` | rebuilds revision A from the checkout and runs the sign-off command on it |
-| `make revb` | builds the revision B tree from the patches in `eco/` (see `eco/README.rst`) |
-| `make views` | hand-off views of both revisions from their routed layouts, in `build/views/revision_a` and `build/views/revision_b` (see `views/README.rst`) |
-| `make views-update` | copies the abstracts, timing views and constraints of both revisions into `views/`, where sign-off compares them with the built ones |
-| `make scan-check`, `make xprop-check`, `make targets-check`, `make pins-check`, `make views-check` | the project's own checks beside sign-off (see `tests/checks/README.rst`) |
-| `bash .ci/run` | what CI runs on every landing (13 minutes in a fresh clone, 8 steps passed at commit 4858c95) |
+| `make finish` | the whole flow of revision A to the routed database, DEF and GDS |
+| `make revb` | builds the revision B tree in `build/revb/src` from the patches in `eco/`; `make -C build/revb/src finish RUN=revb` routes it |
+| `make views` | hand-off views of both revisions in `build/views/revision_a` and `revision_b` |
+| `make signoff` | both revisions to GDS, their views, a whole sign-off run of each, and the own checks on each final layout, ending with a summary of every verdict |
+| `make scan-check`, `xprop-check`, `targets-check`, `pins-check`, `views-check` | the project's own checks beside sign-off, one at a time |
+| `make tags` | the release tags of `runs/releases.csv` |
+| `bash .ci/run` | what CI runs on every landing |
 
 The project needs the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`,
-OpenROAD, Yosys, KLayout, Verilator, Python 3 with pytest and NumPy, the
-synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
-and the sign-off command `signoff`, whose verdict is the project's sign-off.
-Build results go to `build/`, which should be a link to a folder outside the
-checkout.
+OpenROAD, Yosys, KLayout, ImageMagick (pictures only), Verilator, Python 3
+with pytest and NumPy, the synthesis, layout, simulation and equivalence
+tools named in `tools/README.rst`, and the sign-off command `signoff`, whose
+verdict is the project's sign-off. Build results go to `build/`, which should
+be a link to a folder outside the checkout.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, pictures |
 | `rtl/` | SystemVerilog RTL, one module per file, and the macros' simulation models |
 | `model/` | bit-exact reference model, schedule model, case generator |
 | `tb/`, `tests/` | top-level testbench, generated cases, unit testbenches, own checks |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, finish and ECO stages |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, finish, ECO, views and sign-off driver |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `views/` | committed abstracts, timing views and constraints of both revisions |
 | `eco/` | revision B as patches on the frozen revision A |
-| `runs/` | run table and run records |
+| `runs/` | run table, release points and run records |
