@@ -2,12 +2,13 @@
 """Plain hand-off SDC, file headers and the manifest of a revision's hand-off views."""
 
 import argparse
-import hashlib
 import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
+
+from stamp import digest
 
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
@@ -161,14 +162,6 @@ def copy_spef(source, target, run):
         else:
             fail(f"{source}: no end of the SPEF header in its first 40 lines")
         shutil.copyfileobj(reader, writer, 1 << 20)
-
-
-def digest(path):
-    sha = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            sha.update(block)
-    return sha.hexdigest()
 
 
 def commit():
