@@ -79,7 +79,9 @@ in revision A (real loop) and 64.2 ps in revision B.
 We did not read the loop paths for hold, at the typical and fast corners or
 in mode ``shift``. Sign-off timed every endpoint there, the loop registers
 among them, and passed. The sessions were started by hand with the settings
-of the flow's layout stages (``--no-guess``, four threads), one corner each.
-``make clock-report`` itself was not run, because ``tools/stage.tcl`` does
-not list its three stages yet. We did not trace where the finish stage's SPEF
+of the flow's layout stages (strict mode, four threads), one corner each.
+``make clock-report`` later ran the same script through make on revision A's
+final layout with the finish stage's SPEF, and gave register and macro
+latencies within 3.1 ps of the figures of record, which use sign-off's
+parasitics. We did not trace where the finish stage's SPEF
 and sign-off's extraction differ.

@@ -6,12 +6,12 @@ The first layout (r1a) followed the plan's columns: two working-set banks on
 each side of the lane channel, and the spectrum-store banks on each side of
 the statistics channel, with the east working-set column and the west
 spectrum-store column standing back to back. Placement and the clock tree
-met timing, but global routing ended with overflow and the router left 1,420
-violations after five rounds, all on M4 to M6 along that back-to-back pair::
-
-    [INFO GRT-9011] Tightest area (103.7, 28.5) (106.0, 30.8) um: 109% of what detailed routing can fill
-    [WARNING DRT-9910] 1420 violations are left after 5 rounds; this layout does not close.
-        596 Metal Spacing   261 Lef58EolKeepOut   230 Lef58SpacingEndOfLine   173 Short
+met timing, but global routing ended with overflow, its tightest area at
+109% of what detailed routing can fill at (103.7, 28.5) um, and the router
+left 1,420 violations after five rounds, all on M4 to M6 along that
+back-to-back pair (596 metal spacing, 261 end-of-line keep-out, 230
+end-of-line spacing and 173 shorts). The router's lines are in Tools of the
+flow, section Log excerpts.
 
 The specification's Memories section gives both register-file sets to the
 transform engine, which swaps their roles every job, so every bank is read and

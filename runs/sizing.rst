@@ -25,11 +25,10 @@ the 15,298 registers, the output FIFO and skid buffers of the link take 2,364
 and the statistics unit 3,522, so the register count alone explains much of
 the growth.
 
-Synthesis estimated both netlists to miss the clock by about 110 ps, on the
-same path, from the output link's slot select to ``fs_out_data``::
-
-    Note: [FLOW-040] 91244 cells, 15298 of them registers, area 19372.7; the clock of 888 ps is missed by 105 ps
-    Note: [FLOW-046] the latest path runs from u_link_out.slot_read$_SDFFE_PP0P_/QN to fs_out_data[32]
+Synthesis estimated both netlists to miss the clock by about 110 ps (105 ps
+at two lanes), on the same path, from the output link's slot select
+(``u_link_out.slot_read``) to ``fs_out_data[32]``. Its notes are in Tools of
+the flow, section Log excerpts.
 
 The layout meets that path (see the placement record), so the estimate did
 not decide the lane count. The throughput run gives 5,295 cycles per
