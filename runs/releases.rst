@@ -24,6 +24,9 @@ Tag      Commit    Release
 =======  ========  =====================================================
 rev-a    b39baea   revision A signed off
 rev-b    4858c95   revision B signed off in revision A's outline
+1.0      45a0c68   release 1.0, both revisions from one ``make signoff``
+                   on a clean clone (run record Release 1.0 from a clean
+                   clone)
 =======  ========  =====================================================
 
 Revision A rebuilt from its tag

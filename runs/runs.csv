@@ -9,3 +9,5 @@ lanes1,synthesis only with LANES=1,synthesis,81363,14418,11309,,,,,,,,,,,,,sizin
 lanes2,synthesis only with LANES=2,synthesis,90961,15298,12561,,,,,,,,,,,,,sizing.rst,
 revb,revision B in revision A's frozen outline and pins,finish,90663,15347,13834,221.3x158.2,49.0,9.5,0,21.9,5.4,28.8,6.3,35.8,5.0,41,0,revb.rst,PASS
 rev-a,revision A rebuilt from its tag in a fresh clone,finish,90961,15298,13815,221.4x158.2,49.0,11.1,0,22.0,6.6,19.2,6.5,24.7,6.7,48,0,releases.rst,
+1.0-a,revision A in release 1.0's clean clone,finish,90947,15298,,221.3x158.2,49.0,,,,,,,24.7,6.7,,0,release-1.0.rst,PASS
+1.0-b,revision B in release 1.0's clean clone,finish,90663,15347,,221.3x158.2,49.0,,,,,,,35.8,5.0,,0,release-1.0.rst,PASS
