@@ -22,13 +22,11 @@ routed layout is in `doc/layout.png`.
 
 ## Targets and results
 
-Revision A's figures come from its whole sign-off run on the main run
-(commit b39baea, repeated from a clean clone with the same figures), revision
-B's from its recorded whole run (run `revb`, routed from commit c1628b0).
-Revision A's coverage is that of the current testbench (sign-off's coverage
-check at commit aba6523), and the timing view figures come from
-`make signoff` at commit c498ec2. The specification's limits are locked in
-`signoff/upmixer.limits.toml`.
+Both revisions' figures come from the release run of release 1.0: one
+`make signoff` on a clean clone of commit 45a0c68 with an empty build folder
+(run record Release 1.0 from a clean clone). Revision A's figures equal its
+earlier recorded main run, and both equal `runs/signoff.csv`. The
+specification's limits are locked in `signoff/upmixer.limits.toml`.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
@@ -45,25 +43,31 @@ check at commit aba6523), and the timing view figures come from
 | Pins of B against A | equal | reference | 354 of 354 equal |
 | Synthesized cells | 47,000 estimated, 141,000 allowed | 91,230 | 90,975 |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
-| Coverage, lines and branches | 90% | 98.3%, 96.6% | 98.5%, 96.5% |
+| Coverage, lines and branches | 90% | 98.3%, 96.6% | 98.5%, 96.7% |
 | Mutants caught, all and control | 85%, 70% | 90%, 90% | 90%, 90% |
 | Timing views against flat timing, every port | 2 ps | 0.66 ps | 0.60 ps |
 | Power at the workload, TT | | 156.3 mW | 157.1 mW |
 
 ## Status
 
-Both revisions are signed off. Revision A's whole run gave
-`SIGNOFF PASS upmixer-a: 28 passed`, and revision B's, routed in revision A's
-frozen outline, `SIGNOFF PASS upmixer-b: 28 passed` with `frozen` (ports,
-pins, pin order and outline) among the checks. The project's own checks pass
-on both final layouts: the scan shift through all 16 chains, the four-state
-reset of the RTL and the final netlist, the SLVT share, the outline aspect,
-the timing views against flat timing, and revision B's pins against revision
-A's. The RTL was frozen at commit b43ddb9, with the core outline fixed at
-221.35 x 158.22 um. The run records in `runs/` give the details, and the
-physical integration data (pins, supplies, layers, clock latency, budgets,
-IR drop share, scan chains) is in the integration notes, section Physical
-integration.
+Release 1.0 (commit 45a0c68) is signed off. From a clean clone with an
+empty build folder, `make signoff` built both revisions to GDS, revision B in
+revision A's frozen outline, and ended `BLOCK PASS: 15 of 15 steps passed`
+in 123 minutes. Revision A's whole run gave
+`SIGNOFF PASS upmixer-a: 29 passed` and revision B's
+`SIGNOFF PASS upmixer-b: 30 passed`, with `frozen` (ports, pins, pin order and
+outline) among revision B's checks. The project's own checks passed on both
+final layouts: the scan shift through all 16 chains, the four-state reset of
+the final netlist, the SLVT share, the outline aspect, the timing views
+against flat timing, and revision B's pins against revision A's. The locked
+limits have nothing to compare in a clone outside the project's working area,
+so that run's `lock` check was not applicable; `signoff lock` in the working
+checkout passed. CI (`bash .ci/run`) passed on a fresh clone of commit 45a0c68
+with an empty `HOME` in 14 minutes. The RTL was frozen at commit b43ddb9,
+with the core outline fixed at 221.35 x 158.22 um. The run records in `runs/`
+give the details, and the physical integration data (pins, supplies, layers,
+clock latency, budgets, IR drop share, scan chains) is in the integration
+notes, section Physical integration.
 
 Open items:
 
@@ -94,6 +98,7 @@ any clone.
 |---|---|---|
 | `rev-a` | b39baea | revision A signed off |
 | `rev-b` | 4858c95 | revision B signed off in revision A's outline |
+| `1.0` | 45a0c68 | release 1.0: both revisions signed off from one `make signoff` on a clean clone |
 
 Revision A rebuilds from its tag to identical layout files and its recorded
 figures (run record Release points and revision A from its tag).
