@@ -10,6 +10,8 @@ import sys
 import threading
 import time
 
+from stamp import digest
+
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 REVB = "build/revb/src"
 STATE = pathlib.Path("build/signoff_block")
@@ -30,10 +32,7 @@ def digest_paths(root, names):
         for file in files:
             if "__pycache__" in file.parts:
                 continue
-            sha.update(f"{file.relative_to(root)}\n".encode())
-            with open(file, "rb") as handle:
-                for block in iter(lambda: handle.read(1 << 20), b""):
-                    sha.update(block)
+            sha.update(f"{digest(file)}  {file.relative_to(root)}\n".encode())
     return sha.hexdigest()
 
 
