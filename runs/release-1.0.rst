@@ -12,12 +12,13 @@ The run started at 03:53 and ended at 05:57 UTC on 2026-12-26, 123 minutes on
 15 cores. Both revisions' layout flows ran side by side at 6 threads each (3.3
 and 3.4 minutes), then the views (1.5 minutes), the own checks and the two
 whole sign-off runs one after the other (59.0 and 59.2 minutes at 4 jobs). The
-command exited 0. Its summary, with the log paths cut::
+command exited 0. Its summary, with the log paths cut and the views step's
+last log line, which names the layout tool, described in parentheses::
 
     flow-a                 PASS  merge_gds: build/flow/main/8_finish.gds with 283 cells (3.3 min, exit 0)
     tree-b                 PASS  touch build/revb/applied.stamp (0.5 min, exit 0)
     flow-b                 PASS  merge_gds: build/flow/revb/8_finish.gds with 293 cells (3.4 min, exit 0)
-    views                  PASS  --tool laypnr --out build/views/revision_b (1.5 min, exit 0)
+    views                  PASS  (last line of the views log: the manifest step of revision B) (1.5 min, exit 0)
     signoff-a              PASS  SIGNOFF PASS upmixer-a: 29 passed; not applicable: lock, frozen, antenna, levels, faults (59.0 min, exit 0)
     signoff-b              PASS  SIGNOFF PASS upmixer-b: 30 passed; not applicable: lock, antenna, levels, faults (59.2 min, exit 0)
     scan-check-final-a     PASS  SCAN PASS 16 chains; SCAN PASS build/flow/main/8_finish.v (0.1 min, exit 0)
@@ -55,6 +56,56 @@ prints beside its verdicts are the same as on the earlier runs (run record
 Sign-off of revision A): typical-only macro views, LVS that traces metal to
 the cells' pins, DRC on 79 of the die's 391 windows, and five surviving
 mutants in each revision.
+
+Revision B's whole sign-off run, its check lines with the notes left out and
+the ``lock`` line's reason, which names a folder outside the project, put in
+parentheses::
+
+    signoff 1.6d: upmixer-b (block, asap7)
+    N/A   lock         (nothing to compare: the clone had no locked limits beside it)
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 80 s
+    PASS  placement    4 of 4 items passed, 81 s
+    PASS  structure    6 of 6 items passed, 92 s
+    PASS  grid         7 of 7 items passed, 101 s
+    PASS  design       14 of 14 items passed, 180 s
+    PASS  crossings    4 of 4 items passed, 209 s
+    PASS  equiv        6 of 6 items passed, 243 s
+    PASS  frozen       4 of 4 items passed, 291 s
+    PASS  lvs          7 of 7 items passed, 531 s
+    PASS  coverage     3 of 3 items passed, 915 s
+    PASS  parasitics   3 of 3 items passed, 983 s
+    PASS  electrical   13 of 13 items passed, 983 s
+    PASS  slack        36 of 36 items passed, 989 s
+    PASS  corners      11 of 11 items passed, 989 s
+    PASS  bench        15 of 15 items passed, 1112 s
+    PASS  rtl          7 of 7 items passed, 1409 s
+    PASS  power        3 of 3 items passed, 1440 s
+    PASS  ir           2 of 2 items passed, 1772 s
+    PASS  exceptions   3 of 3 items passed, 1783 s
+    PASS  clocks       10 of 10 items passed, 1783 s
+    PASS  constrained  19 of 19 items passed, 1783 s
+    PASS  sdc          22 of 22 items passed, 1784 s
+    PASS  routing      5 of 5 items passed, 1844 s
+    PASS  macros       19 of 19 items passed, 1845 s
+    PASS  gatesim      24 of 24 items passed, 3038 s
+    PASS  drc          3 of 3 items passed, 3273 s
+    PASS  mutants      2 of 2 items passed, 3532 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS upmixer-b: 30 passed; not applicable: lock, antenna, levels, faults
+
+Revision A's run has the same checks with the same item counts, less
+``frozen`` and with 14 items in ``bench`` and 22 in ``gatesim`` against
+revision B's 15 and 24; it ended
+``SIGNOFF PASS upmixer-a: 29 passed; not applicable: lock, frozen, antenna,
+levels, faults``. The sign-off logs of this run were not kept: a later test of
+the step driver in the same clone reran both sign-off steps into the same
+folders, and a run empties its folder. The lines above and the figures below
+were read from the logs and reports before that.
 
 Figures
 =======
