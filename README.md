@@ -69,7 +69,8 @@ give the details, and the physical integration data (pins, supplies, layers,
 clock latency, budgets, IR drop share, scan chains) is in the integration
 notes, section Physical integration.
 
-Open items:
+Open items (the first two are the project's own rows in `signoff/pending`,
+each with its figure):
 
 * The design is about twice the estimated size (91,000 cells against
   47,000), mostly in the 64-bit statistics path and the output FIFO. The
