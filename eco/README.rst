@@ -67,6 +67,14 @@ sources of the frozen tree (``rtl``, ``tb``, ``model``, ``tests``, ``doc``,
 tree's own ``build`` folder is left in place, so a layout built there
 survives a new copy. A patch that does not apply stops the script.
 
+Sign-off of revision B runs from the tree's root, two levels below the
+repository's build folder, and its lock check compares the locked limits that
+lie beside the project's root. So that it finds there what revision A's run
+finds beside the repository, the script links every folder next to the
+repository into ``build/revb`` (the parent of the tree), and leaves any
+existing entry of that folder that is not a link alone. ``signoff lock`` from
+``build/revb/src`` then passed in the working checkout.
+
 The script then runs ``compare_cases.py`` on revision A's cases and their
 regenerated copies. Every line must agree except the ``revision B`` line that
 now heads each ``case.txt`` and the revision field of the capability words in

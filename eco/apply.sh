@@ -13,6 +13,18 @@ done
 cd "$root"
 tar -cf - --exclude=__pycache__ --exclude=.pytest_cache $sources | tar -xf - -C "$out"
 
+# The repository's neighbours, linked beside the tree, so that sign-off run from the tree's root
+# finds around it what it finds around the repository's root
+parent=$(dirname "$root")
+for entry in "$parent"/*; do
+    name=$(basename "$entry")
+    link=$(dirname "$out")/$name
+    if [ "$entry" = "$root" ] || [ ! -d "$entry" ] || { [ -e "$link" ] && [ ! -L "$link" ]; }; then
+        continue
+    fi
+    ln -sfn "$entry" "$link"
+done
+
 # Patches
 for name in rtl model tb; do
     patch -p1 -s --no-backup-if-mismatch -d "$out" < "$root/eco/revb_$name.patch"
