@@ -14,6 +14,11 @@ VIEW_SCRIPTS := flow/views.mk flow/views.tcl flow/view_reference.tcl flow/views.
 
 .PHONY: views views-update views-check views-selftest liberty-check liberty-check-a liberty-check-b
 
+# The abstract leaves M9 to the top between the supply straps, which are the block's pins there, and
+# blocks every layer below it over the whole die.
+ABSTRACT_BLOCKED := M1 M2 M3 M4 M5 M6 M7 M8
+ABSTRACT_OPEN := M9
+
 MANIFESTS := $(VIEWS_OUT)/revision_a/MANIFEST $(VIEWS_OUT)/revision_b/MANIFEST
 views: $(MANIFESTS)
 
@@ -42,6 +47,8 @@ $(MANIFESTS): $(VIEWS_OUT)/revision_%/MANIFEST: $(VIEWS_OUT)/revision_%/views.in
 	$(call view_constraints,$*,shift)
 	$(call view_session,views_slow,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_CORNER=slow)
 	$(call view_session,views_typical,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_CORNER=typical)
+	python3 flow/views.py abstract --source $(@D)/upmixer_blocked.lef --blocked $(ABSTRACT_BLOCKED) \
+		--open $(ABSTRACT_OPEN) --out $(@D)/upmixer.lef
 	$(call view_session,views_fast,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_CORNER=fast)
 	python3 flow/views.py collect --layout $(LAYOUT_$*) --run $(RUN_$*) --revision $(REVISION_$*) \
 		--tool $(PNR_TOOL) --out $(@D)

@@ -12,8 +12,8 @@ read_spef $layout/8_finish.spef
 
 write_timing_model -corner $corner -library_name upmixer_$corner $::env(BUILD)/upmixer_$corner.lib
 
-# The block's grid and wiring take every layer from M1 to M9, so a top routes over none of them
-# and each layer is blocked over the whole die.
+# Every used layer blocked over the whole die. make views then opens M9 between the supply straps, which
+# are the block's pins there, and keeps M8 blocked over the block's own M8 straps and its M7 signals.
 if {$corner eq "typical"} {
-    write_abstract_lef -bloat_occupied_layers $::env(BUILD)/upmixer.lef
+    write_abstract_lef -bloat_occupied_layers $::env(BUILD)/upmixer_blocked.lef
 }
