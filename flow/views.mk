@@ -12,7 +12,8 @@ REVISION_b := B
 VIEW_SCRIPTS := flow/views.mk flow/views.tcl flow/view_reference.tcl flow/views.py flow/settings.tcl \
 	tools/session.tcl tools/views.mk tools/tools.mk constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl $(MACRO_LIBS_FAST)
 
-.PHONY: views views-update views-check views-selftest liberty-check liberty-check-a liberty-check-b
+.PHONY: views views-update views-check views-selftest liberty-check liberty-check-a liberty-check-b \
+	abstract-check abstract-check-a abstract-check-b abstract-selftest
 
 # The abstract leaves M9 to the top between the supply straps, which are the block's pins there, and
 # blocks every layer below it over the whole die.
@@ -80,7 +81,7 @@ define liberty_corner
 	$(call liberty_view,liberty_view_$(2),$(2),$(VIEWS_OUT)/revision_$(1)/upmixer_$(2).lib,revision_$(1),$(BUILD)/view_$(2).txt)
 endef
 
-views-check: liberty-check-a liberty-check-b
+views-check: liberty-check-a liberty-check-b abstract-check-a abstract-check-b
 
 # One revision's check, named by LIBERTY_REVISION (a or b)
 liberty-check: $(addprefix liberty-check-,$(filter a b,$(LIBERTY_REVISION)))
@@ -113,3 +114,31 @@ views-selftest: liberty-check-a
 	$(call liberty_view,liberty_shifted,slow,$(SPOILED_VIEWS)/shifted/upmixer_slow.lib,revision_a,$(SPOILED_VIEWS)/shifted/view_slow.txt)
 	$(call expect_failure,one hold arc 3 ps off,$(LIBERTY_PORTS) compare --label spoiled $(SPOILED_VIEWS)/shifted,job_cmd_valid hold differs by)
 	@echo "SELFTEST PASS the Liberty check failed on both spoiled views"
+
+# Abstract against its revision's GDS, both ways. The net of each M9 shape comes from the GDS's pin
+# labels, through V8 and M8 where the label sits on another strap.
+ABSTRACT_CHECK = $(PYTHON_EXE) -B tests/checks/abstract_check.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--blocked $(ABSTRACT_BLOCKED) --open $(ABSTRACT_OPEN) --connect M9 V8 M8
+
+# One revision's check, named by ABSTRACT_REVISION (a or b)
+abstract-check: $(addprefix abstract-check-,$(filter a b,$(ABSTRACT_REVISION)))
+	@$(if $(filter a b,$(ABSTRACT_REVISION)),:,echo "ABSTRACT FAIL ABSTRACT_REVISION must be a or b"; exit 1)
+
+abstract-check-a abstract-check-b: abstract-check-%: $(VIEWS_OUT)/revision_%/MANIFEST
+	$(ABSTRACT_CHECK) --label "revision $(REVISION_$*)" --lef $(VIEWS_OUT)/revision_$*/upmixer.lef \
+		--gds $(VIEWS_OUT)/revision_$*/upmixer.gds
+
+# The check once on release 1.0's abstract, which blocks M9 over the whole die, and once on revision A's
+# abstract with one VDD strap moved into pin VSS
+ABSTRACT_RELEASE := $(shell awk -F, '$$1 == "1.0" {print $$2}' runs/releases.csv)
+SPOILED_ABSTRACTS := $(CHECK_OUT)/spoiled_abstract
+
+abstract-selftest: $(VIEWS_OUT)/revision_a/MANIFEST
+	@mkdir -p $(SPOILED_ABSTRACTS)
+	git show $(ABSTRACT_RELEASE):views/revision_a/upmixer.lef > $(SPOILED_ABSTRACTS)/release_1.0.lef
+	$(call expect_failure,abstract of release 1.0,$(ABSTRACT_CHECK) --label "release 1.0" \
+		--lef $(SPOILED_ABSTRACTS)/release_1.0.lef --gds $(VIEWS_OUT)/revision_a/upmixer.gds,M9 obstruction outside the straps)
+	python3 -B tests/checks/spoil_lef.py wrong_net $(VIEWS_OUT)/revision_a/upmixer.lef $(SPOILED_ABSTRACTS)/wrong_net.lef
+	$(call expect_failure,one VDD strap in pin VSS,$(ABSTRACT_CHECK) --label spoiled \
+		--lef $(SPOILED_ABSTRACTS)/wrong_net.lef --gds $(VIEWS_OUT)/revision_a/upmixer.gds,M9 metal of VDD outside pin VDD)
+	@echo "SELFTEST PASS the abstract check failed on both spoiled abstracts"

@@ -207,7 +207,7 @@ def command_abstract(args):
             out.append(line)
             for layer, group in layer_groups(lines[index + 1:end]):
                 if layer == args.open:
-                    notes.append(f"obstruction on {layer} removed ({len(group) - 1} shapes)")
+                    notes.append(f"{len(group) - 1} obstruction shape{'s' if len(group) > 2 else ''} on {layer} removed")
                     continue
                 if layer in args.blocked:
                     if not any(text.split() == die for text in group[1:]):
@@ -302,7 +302,7 @@ def command_collect(args):
         if args.tool in head:
             fail(f"{out / name} still names the tool in its header")
 
-    files = [("upmixer.lef", "abstract, M9 open between pins", "any", "any", "flow/views.py")]
+    files = [("upmixer.lef", "abstract, M1 to M8 blocked", "any", "any", "flow/views.py")]
     files += [(f"upmixer_{corner}.lib", "timing view", corner, "func", "flow/views.tcl") for corner in CORNERS]
     files += [(f"upmixer_{mode}.sdc", "constraints", "any", mode, "flow/views.py") for mode in MODES]
     files += [("upmixer.v", "netlist", "any", "any", "flow/finish.tcl"),
