@@ -1,17 +1,28 @@
 #!/usr/bin/env python3
-"""Pin set of a revision's DEF against the reference revision's: names, layers, shapes and positions."""
+"""Pin set of a revision's DEF against the reference revision's: signal and supply pins, their names, uses,
+layers, shapes and positions."""
 import argparse
 import sys
 
 import layout
 
 PLACEMENT = ("PLACED", "FIXED", "COVER")
+SUPPLY = ("POWER", "GROUND")
+
+# A pin shape's offset from its placement, turned by the placement's orientation
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FW": lambda x, y: (y, x), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (-y, -x),
+}
 
 
 def parse_pin(tokens):
     """Name and a comparable description of one PINS entry, given as tokens without the final ';'."""
     name = tokens[1]
     direction = None
+    use = "SIGNAL"
+    net = name
+    special = False
     ports = []
     port = None
     i = 2
@@ -20,9 +31,14 @@ def parse_pin(tokens):
         if token == "+":
             i += 1
             continue
-        if token in ("NET", "USE"):
+        if token == "NET":
+            net = tokens[i + 1]
+            i += 2
+        elif token == "USE":
+            use = tokens[i + 1]
             i += 2
         elif token == "SPECIAL":
+            special = True
             i += 1
         elif token == "DIRECTION":
             direction = tokens[i + 1]
@@ -46,21 +62,52 @@ def parse_pin(tokens):
         elif token in PLACEMENT:
             if port is None or tokens[i + 1] != "(" or tokens[i + 4] != ")":
                 raise ValueError(f"pin {name}: unreadable {token}")
+            if tokens[i + 5] not in ORIENTATIONS:
+                raise ValueError(f"pin {name}: unknown orientation {tokens[i + 5]}")
             port["place"] = (int(tokens[i + 2]), int(tokens[i + 3]), tokens[i + 5])
             i += 6
         else:
             raise ValueError(f"pin {name}: unknown word {token}")
-    described = tuple(sorted((tuple(sorted(p["shapes"])), p["place"]) for p in ports))
-    return name, (direction, described)
+    return name, {"direction": direction, "use": use, "net": net, "special": special,
+                  "ports": tuple(sorted(absolute(name, port) for port in ports))}
 
 
-def describe(description):
-    direction, ports = description
-    parts = []
-    for shapes, place in ports:
-        drawn = ", ".join(f"{layer} ({x0} {y0}) ({x1} {y1})" for layer, x0, y0, x1, y1 in shapes)
-        parts.append(f"{drawn} at {place[0]} {place[1]} {place[2]}" if place else drawn)
-    return f"{direction}, " + "; ".join(parts)
+def absolute(name, port):
+    """A port's shapes in die coordinates, sorted."""
+    if port["place"] is None:
+        raise ValueError(f"pin {name}: a port without placement")
+    x, y, orientation = port["place"]
+    turn = ORIENTATIONS[orientation]
+    shapes = []
+    for layer, x0, y0, x1, y1 in port["shapes"]:
+        (ax, ay), (bx, by) = turn(x0, y0), turn(x1, y1)
+        shapes.append((layer, x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by)))
+    if not shapes:
+        raise ValueError(f"pin {name}: a port without shapes")
+    return tuple(sorted(shapes))
+
+
+def shape_text(shapes, limit=4):
+    drawn = [f"{layer} ({x0} {y0}) ({x1} {y1})" for layer, x0, y0, x1, y1 in shapes]
+    return ", ".join(drawn[:limit]) + (f" and {len(drawn) - limit} more" if len(drawn) > limit else "")
+
+
+def differences(name, pin, reference):
+    """What sets a pin apart from the reference's pin of the same name."""
+    found = [f"{name} {word} {pin[word]}, reference {reference[word]}"
+             for word in ("direction", "use", "net", "special") if pin[word] != reference[word]]
+    if pin["ports"] != reference["ports"]:
+        if len(pin["ports"]) != len(reference["ports"]):
+            found.append(f"{name} has {len(pin['ports'])} ports, reference {len(reference['ports'])}")
+        shapes = {shape for port in pin["ports"] for shape in port}
+        expected = {shape for port in reference["ports"] for shape in port}
+        if shapes - expected:
+            found.append(f"{name} has {shape_text(sorted(shapes - expected))} beyond the reference's shapes")
+        if expected - shapes:
+            found.append(f"{name} lacks {shape_text(sorted(expected - shapes))} of the reference")
+        if shapes == expected and len(pin["ports"]) == len(reference["ports"]):
+            found.append(f"{name} groups its shapes into other ports than the reference")
+    return found
 
 
 def read_pins(path):
@@ -96,6 +143,9 @@ def main():
         sys.exit(f"PINS FAIL unreadable pin: {error}")
     if not reference:
         sys.exit(f"PINS FAIL {args.reference} has no pins")
+    uses = {pin["use"] for pin in reference.values()}
+    if not set(SUPPLY) <= uses:
+        sys.exit(f"PINS FAIL {args.reference} has no {' or '.join(sorted(set(SUPPLY) - uses))} pin to compare")
 
     # Differences
     problems = []
@@ -108,14 +158,16 @@ def main():
     for name in sorted(set(revision) - set(reference)):
         problems.append(f"{name} added")
     for name in sorted(set(reference) & set(revision)):
-        if reference[name] != revision[name]:
-            problems.append(f"{name} is {describe(revision[name])}, reference {describe(reference[name])}")
+        problems += differences(name, revision[name], reference[name])
 
     for problem in problems[:20]:
         print(f"ERROR {problem}")
     if problems:
         sys.exit(f"PINS FAIL {args.revision}: {len(problems)} differences from {args.reference}")
-    print(f"PINS PASS {args.revision}: {len(revision)} pins equal to {args.reference}'s in name, direction, layer, shape and position")
+    supplies = sorted(name for name, pin in revision.items() if pin["use"] in SUPPLY)
+    shapes = ", ".join(f"{name} {sum(len(port) for port in revision[name]['ports'])} shapes" for name in supplies)
+    print(f"PINS PASS {args.revision}: {len(revision) - len(supplies)} signal pins and {len(supplies)} supply pins "
+          f"({shapes}) equal to {args.reference}'s in name, direction, use, layer, shape and position")
 
 
 if __name__ == "__main__":

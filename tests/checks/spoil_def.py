@@ -7,7 +7,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["slvt", "outline", "pin_moved", "pin_layer", "pin_dropped"])
+    parser.add_argument("fault", choices=["slvt", "outline", "pin_moved", "pin_layer", "pin_dropped", "supply_moved"])
     parser.add_argument("source")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -19,6 +19,16 @@ def main():
     elif args.fault == "outline":
         # A square die of the old height
         text, count = re.subn(r"DIEAREA \( (\S+) (\S+) \) \( \S+ (\S+) \)", r"DIEAREA ( \1 \2 ) ( \3 \3 )", text)
+    elif args.fault == "supply_moved":
+        # The first M9 strap of the VDD pin one unit east
+        start = text.index("\nPINS ")
+        match = re.compile(r"- VDD .*?;", re.S).search(text, start)
+        if match is None:
+            sys.exit("no pin VDD")
+        strap = re.compile(r"LAYER M9 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+        pin, count = strap.subn(lambda m: f"LAYER M9 ( {int(m.group(1)) + 1} {m.group(2)} ) ( {int(m.group(3)) + 1} {m.group(4)} )",
+                                match.group(0), count=1)
+        text = text[:match.start()] + pin + text[match.end():]
     else:
         start = text.index("\nPINS ")
         entry = re.compile(r"- fs_in_data\[5\] .*?;", re.S)
