@@ -227,6 +227,18 @@ class Layout:
         shapes = self.top.begin_shapes_rec_touching(index, box) if box else self.top.begin_shapes_rec(index)
         return db.Region(shapes).merged()
 
+    def labels(self, name):
+        """Label strings and positions on layer NAME, if the layer map has labels for it."""
+        if f"{name}.LABEL" not in self.mapping:
+            return []
+        index = layout_layer(self.layout, self.mapping, f"{name}.LABEL")
+        found = []
+        for text in self.top.begin_shapes_rec(index).each():
+            if text.shape().is_text():
+                label = text.shape().text.transformed(text.trans())
+                found.append((label.string, db.Point(label.x, label.y)))
+        return found
+
     def label_names(self, name, polygons):
         """Label strings of layer NAME that lie on the given metal."""
         index = layout_layer(self.layout, self.mapping, f"{name}.LABEL")
@@ -361,6 +373,19 @@ def main():
                     continue
             covered += region.count()
 
+    # Every signal pin label of the GDS on a pin shape of the abstract
+    labelled = 0
+    for layer in args.blocked + [top]:
+        for name, point in layout.labels(layer):
+            if name in supplies:
+                continue
+            labelled += 1
+            shapes = pins.get(name, {"shapes": {}})["shapes"].get(layer, db.Region())
+            if not shapes.interacting(db.Region(db.Box(point.x - 1, point.y - 1, point.x + 1, point.y + 1))).count():
+                problems.append(f"GDS pin {name} on {layer} at ({point.x * dbu:.3f} {point.y * dbu:.3f}) has no pin shape there in the abstract")
+    if labelled == 0:
+        problems.append("the GDS has no signal pin label")
+
     for problem in problems[:30]:
         print(f"ERROR {problem}")
     if len(problems) > 30:
@@ -371,6 +396,7 @@ def main():
     shapes = ", ".join(f"{name} {metal.merged().count()}" for name, metal in sorted(nets.items()))
     print(f"ABSTRACT PASS {args.label}: {top} metal ({shapes} pieces, nets from the GDS pin labels through "
           f"{', '.join(args.connect[1:])}) inside the pins of its net, {covered} pin shapes on their nets' metal, "
+          f"{labelled} signal pin labels of the GDS on their pins, "
           f"{', '.join(args.blocked)} blocked over the die, no {top} obstruction outside the straps")
 
 
