@@ -49,4 +49,7 @@ source $::env(BUILD)/2_floorplan_pins.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 2
 
+# Spare cells
+source flow/spares.tcl
+
 save_stage 2_floorplan

@@ -25,10 +25,10 @@ proc first_stages {port} {
 }
 set first_stages [concat [first_stages rst_n] [first_stages ref_tick]]
 
-# Flops in vertical strips of equal count, west to east
+# Flops in vertical strips of equal count, west to east. Spare flops hold their own value and join no chain.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         set box [$inst getBBox]
         lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }

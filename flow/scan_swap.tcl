@@ -10,9 +10,11 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Each mux-D twin keeps the flop's name and nets. A new flop's scan input reads its own output until
-# the chains are stitched after global placement, so no input floats in between.
+# the chains are stitched after global placement, so no input floats in between. Spare cells stay
+# as the floorplan placed them.
 set swapped 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> edge size vt]} {
         continue
     }
