@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -14,6 +15,21 @@ TOP_LAYER = "M7"
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
 EDGES = {"fs_in_": "north west", "fs_out_": "north east", "job_": "west",
          "clk": "south", "rst_n": "south", "ref_tick": "south", "scan_": "south"}
+
+# Spare cells, as flow/spares.tcl names and fills them (spare_NN_CELL), and the count that it places on this floorplan
+SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)$")
+SPARE_CLUSTERS = 41
+SPARE_REACH = 20.0
+SPARE_CONTENTS = {
+    "flop": "SDFHx1_ASAP7_75t_R", "hold": "INVx1_ASAP7_75t_R",
+    "tielo": "TIELOx1_ASAP7_75t_R", "tiehi": "TIEHIx1_ASAP7_75t_R",
+    "inv0": "INVx2_ASAP7_75t_R", "inv1": "INVx2_ASAP7_75t_R",
+    "buf0": "BUFx2_ASAP7_75t_R", "buf1": "BUFx2_ASAP7_75t_R",
+    "nand0": "NAND2x1_ASAP7_75t_R", "nand1": "NAND2x1_ASAP7_75t_R",
+    "nor0": "NOR2x1_ASAP7_75t_R", "nor1": "NOR2x1_ASAP7_75t_R",
+    "aoi22": "AOI22x1_ASAP7_75t_R", "oai22": "OAI22x1_ASAP7_75t_R",
+    "xor2": "XOR2x2_ASAP7_75t_R", "ao22": "AO22x1_ASAP7_75t_R",
+}
 
 
 def unescape(name):
@@ -29,6 +45,21 @@ def lef_sizes(paths):
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+def lef_pins(paths):
+    """Signal pin directions of every cell: {master: {pin: direction}}."""
+    found = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", match.group(2), re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                if not re.search(r"USE (POWER|GROUND)", pin.group(2)) and direction:
+                    pins[pin.group(1)] = direction.group(1)
+            found[match.group(1)] = pins
+    return found
 
 
 def sections(path):
@@ -98,7 +129,8 @@ def main():
         if not ok:
             failures.append(text)
 
-    sizes = lef_sizes([os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split())
+    lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+    sizes = lef_sizes(lefs)
     plan = json.load(open(args.plan))
     placed = sections(args.placed)
     cells = components(placed["COMPONENTS"], placed["units"])
@@ -117,13 +149,16 @@ def main():
     scan_cells = components(sections(args.scan_def)["COMPONENTS"], placed["units"])
     macros = {n: c for n, c in cells.items() if sizes[c[0]][1] > 0.27 + 1e-6}
     macro_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in macros.values())
+    # The spare cells are not part of the scan netlist, so they are counted apart.
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for n, c in scan_cells.items()
-                    if n not in macros and not c[0].startswith(("TAPCELL", "FILLER", "DECAP")))
-    utilization = cell_area / (width * height - macro_area)
+                    if n not in macros and not SPARE.match(n) and not c[0].startswith(("TAPCELL", "FILLER", "DECAP")))
+    spare_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for n, c in cells.items() if SPARE.match(n))
+    free_area = width * height - macro_area
+    utilization = cell_area / free_area
     low, high = args.utilization
     judge(low <= utilization <= high,
-          f"utilization {utilization:.1%}: {cell_area:.0f} um2 of scan netlist cells over {width * height - macro_area:.0f} um2 "
-          f"of core outside the macros ({low:.0%} to {high:.0%})")
+          f"utilization {utilization:.2%}: {cell_area:.0f} um2 of scan netlist cells, spares aside, over {free_area:.0f} um2 "
+          f"of core outside the macros ({low:.0%} to {high:.0%}); {(cell_area + spare_area) / free_area:.2%} with the spare cells")
 
     # Macros
     judge(len(macros) == 14, f"{len(macros)} macros placed (14)")
@@ -202,7 +237,7 @@ def main():
         for inst, pin in terminals:
             loads.setdefault(net, []).append((inst, pin))
     output_net = {inst: net for net, terminals in connections.items() for inst, pin in terminals if pin == "QN"}
-    flops = {n for n, c in cells.items() if c[0].startswith("SDF")}
+    flops = {n for n, c in cells.items() if c[0].startswith("SDF") and not SPARE.match(n)}
     buffered = {n for n, c in cells.items() if c[0].startswith(("BUF", "HB", "INV"))}
     buffer_output = {inst: net for net, terminals in connections.items() for inst, pin in terminals if pin == "Y" and inst in buffered}
     lengths = []
@@ -236,6 +271,84 @@ def main():
         judge(ending == "scan_out", f"chain {chain}: {length} flops from scan_in[{chain}] to {ending or 'nothing'}")
     judge(bool(lengths) and max(lengths) - min(lengths) <= 1, f"chains balanced, {min(lengths)} to {max(lengths)} flops")
     judge(seen == flops, f"{len(seen)} of {len(flops)} scan flops on a chain")
+
+    # Spare clusters: count, contents and ties, clock and scan enable, and reach
+    clusters = {}
+    for name, (master, x, y, orientation, status) in cells.items():
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(2)] = (master, x, y, status)
+    judge(len(clusters) == SPARE_CLUSTERS, f"{len(clusters)} spare clusters ({SPARE_CLUSTERS})")
+    incomplete = [f"spare_{c} {sorted(set(SPARE_CONTENTS) ^ set(found)) or 'masters'}" for c, found in sorted(clusters.items())
+                  if set(found) != set(SPARE_CONTENTS) or any(found[cell][0] != SPARE_CONTENTS[cell] for cell in found)]
+    loose = [f"spare_{c}_{cell} is {found[cell][3]}" for c, found in sorted(clusters.items()) for cell in found
+             if found[cell][3] != "FIXED"]
+    judge(not incomplete and not loose, f"every spare cluster holds {len(SPARE_CONTENTS)} fixed cells of its list"
+          + (f", but {len(incomplete) + len(loose)} do not, such as {(incomplete + loose)[0]}" if incomplete or loose else ""))
+
+    directions = lef_pins(lefs)
+    pin_net = {(inst, pin): net for net, terminals in connections.items() for inst, pin in terminals}
+    drivers = {}
+    for net, terminals in connections.items():
+        drivers[net] = [(inst, pin) for inst, pin in terminals
+                        if inst == "PIN" or directions.get(cells.get(inst, ("",))[0], {}).get(pin) == "OUTPUT"]
+
+    def source(net):
+        """The port that drives a net through buffers and inverters, if any."""
+        for _ in range(64):
+            driver = drivers.get(net, [])
+            if len(driver) != 1:
+                return None
+            inst, pin = driver[0]
+            if inst == "PIN":
+                return pin
+            if inst not in buffered:
+                return None
+            net = pin_net.get((inst, "A"))
+        return None
+
+    undriven, wiring = [], []
+    for c, found in sorted(clusters.items()):
+        for cell, (master, *_) in found.items():
+            for pin, direction in directions.get(master, {}).items():
+                net = pin_net.get((f"spare_{c}_{cell}", pin))
+                if direction == "INPUT" and (net is None or len(drivers.get(net, [])) != 1):
+                    undriven.append(f"spare_{c}_{cell}/{pin}")
+        if "flop" in found and "hold" in found:
+            flop, hold = f"spare_{c}_flop", f"spare_{c}_hold"
+            held, output = pin_net.get((hold, "Y")), pin_net.get((flop, "QN"))
+            if (held is None or output is None or pin_net.get((flop, "D")) != held or pin_net.get((flop, "SI")) != held
+                    or pin_net.get((hold, "A")) != output):
+                wiring.append(f"{flop} does not hold its value through {hold}")
+            if source(pin_net.get((flop, "CLK"))) != "clk":
+                wiring.append(f"{flop} is not clocked from clk")
+            if source(pin_net.get((flop, "SE"))) != "scan_en":
+                wiring.append(f"{flop} scan enable is not scan_en")
+    judge(not undriven, "every spare input pin has a driver" + (f", but {len(undriven)} have none, such as {undriven[0]}" if undriven else ""))
+    judge(not wiring, "every spare flop holds its value, on clk and scan_en" + (f", but {len(wiring)} do not: {wiring[0]}" if wiring else ""))
+
+    # Reach: from a register's centre to the centre of the box around a cluster's cells, in a straight line
+    centres, on_macro = {}, []
+    for c, found in clusters.items():
+        shapes = [(x, y, x + sizes[master][0], y + sizes[master][1]) for master, x, y, _ in found.values() if x is not None]
+        if shapes:
+            centres[c] = ((min(b[0] for b in shapes) + max(b[2] for b in shapes)) / 2,
+                          (min(b[1] for b in shapes) + max(b[3] for b in shapes)) / 2)
+        on_macro += [f"spare_{c} on {macro}" for left, bottom, right, top in shapes
+                     for macro, (x0, y0, x1, y1) in boxes.items() if left < x1 and right > x0 and bottom < y1 and top > y0]
+    judge(not on_macro, "no spare cell on a macro" + (f", but {len(on_macro)} are, such as {on_macro[0]}" if on_macro else ""))
+    reach = {}
+    for name, (master, x, y, _, _) in cells.items():
+        if master.startswith(("SDF", "DFF")) and not SPARE.match(name) and x is not None:
+            centre_x, centre_y = x + sizes[master][0] / 2, y + sizes[master][1] / 2
+            reach[name] = min((math.hypot(centre_x - a, centre_y - b) for a, b in centres.values()), default=math.inf)
+    farthest = max(reach, key=reach.get, default=None)
+    beyond = sum(1 for distance in reach.values() if distance > SPARE_REACH)
+    judge(bool(reach) and beyond == 0,
+          f"{len(reach)} registers within {SPARE_REACH:.0f} um of a spare cluster's centre"
+          + (f", the farthest {reach[farthest]:.2f} um ({farthest})" if farthest else "")
+          + (f", but {beyond} lie beyond" if beyond else ""))
+    judge(spare_area < 0.01 * cell_area, f"spare cells {spare_area:.1f} um2, {spare_area / cell_area:.2%} of the scan netlist (under 1%)")
 
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")

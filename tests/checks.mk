@@ -54,6 +54,8 @@ pins-check:
 
 # Each check once on a spoiled input, which it must fail with the message named
 SPOILED := $(VERIF)/spoiled
+FLOORPLAN_CHECK = python3 -B flow/check_floorplan.py --scan-def $(BUILD)/4_scan.def --plan $(BUILD)/2_floorplan_plan.json \
+	--settings flow/settings.tcl --utilization $(CHECK_UTILIZATION)
 
 define expect_failure
 	@echo "spoiled: $(1)"; \
@@ -70,7 +72,7 @@ verif-selftest: $(BUILD)/5_place.odb
 	$(call expect_failure,two scan inputs swapped,$(SCAN_CHECK) --netlist $(SPOILED)/swapped.v --out $(SPOILED)/scan,SCAN FAIL 2 of 16 chains broken)
 	python3 -B tests/xprop/drop_line.py rtl/umx_link_out.sv "slot_valid[0] <= 1'b0;" $(SPOILED)/umx_link_out.sv
 	$(call expect_failure,output valid without reset,$(XPROP_RTL) --replace rtl/umx_link_out.sv $(SPOILED)/umx_link_out.sv --out $(SPOILED)/xprop,fs_out_valid not low in reset)
-	for fault in slvt outline pin_moved pin_layer pin_dropped; do \
+	for fault in slvt outline pin_moved pin_layer pin_dropped spare_removed; do \
 		python3 -B tests/checks/spoil_def.py $$fault $(BUILD)/5_place.def $(SPOILED)/$$fault.def || exit 1; \
 	done
 	$(call expect_failure,every RVT cell made SLVT,python3 -B tests/checks/slvt_share.py $(SPOILED)/slvt.def,SLVT FAIL)
@@ -78,4 +80,5 @@ verif-selftest: $(BUILD)/5_place.odb
 	$(call expect_failure,pin moved,python3 -B tests/checks/compare_pins.py $(BUILD)/5_place.def $(SPOILED)/pin_moved.def,PINS FAIL)
 	$(call expect_failure,pin on another layer,python3 -B tests/checks/compare_pins.py $(BUILD)/5_place.def $(SPOILED)/pin_layer.def,PINS FAIL)
 	$(call expect_failure,pin dropped,python3 -B tests/checks/compare_pins.py $(BUILD)/5_place.def $(SPOILED)/pin_dropped.def,PINS FAIL)
+	$(call expect_failure,one spare cluster removed,$(FLOORPLAN_CHECK) --def $(SPOILED)/spare_removed.def --report $(SPOILED)/spare_removed.txt,FAIL [0-9]* spare clusters)
 	@echo "SELFTEST PASS every check failed on its spoiled input"

@@ -7,7 +7,8 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["slvt", "outline", "pin_moved", "pin_layer", "pin_dropped", "supply_moved"])
+    parser.add_argument("fault", choices=["slvt", "outline", "pin_moved", "pin_layer", "pin_dropped", "supply_moved",
+                                          "spare_removed"])
     parser.add_argument("source")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -16,6 +17,16 @@ def main():
     if args.fault == "slvt":
         # Every RVT cell becomes SLVT.
         text, count = re.subn(r"(_ASAP7_75t_)R\b", r"\1SL", text)
+    elif args.fault == "spare_removed":
+        # The spare cluster in the middle of the frame read channel goes, with its cells' connections and its own nets.
+        cluster = "spare_04_"
+        text, count = re.subn(rf"^    - {cluster}\S+ [^;]*;\n", "", text, flags=re.M)
+        text = re.sub(rf" \( {cluster}\S+ \S+ \)", "", text)
+        for section in ("COMPONENTS", "NETS"):
+            body = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.S | re.M)
+            entries = len(re.findall(r"^    - ", body.group(1), re.M))
+            text = text[:body.start()] + re.sub(rf"^{section} \d+ ;", f"{section} {entries} ;", body.group(0), flags=re.M) \
+                + text[body.end():]
     elif args.fault == "outline":
         # A square die of the old height
         text, count = re.subn(r"DIEAREA \( (\S+) (\S+) \) \( \S+ (\S+) \)", r"DIEAREA ( \1 \2 ) ( \3 \3 )", text)
