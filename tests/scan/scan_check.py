@@ -12,6 +12,7 @@ from prepare_netlist import prepare  # noqa: E402
 CHAINS = 16
 HERE = pathlib.Path(__file__).resolve().parent
 INSTANCE = re.compile(r"^\s*(SDF[A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def read_chains(path):
@@ -33,13 +34,14 @@ def read_chains(path):
 
 
 def read_scan_flops(path):
-    flops = set()
+    """Scan flops of the netlist. Spare flops (spare_NN_flop) hold their own value and are in no chain."""
+    flops, spares = set(), set()
     with open(path) as netlist:
         for line in netlist:
             match = INSTANCE.match(line)
             if match:
-                flops.add(match.group(2).lstrip("\\"))
-    return flops
+                (spares if SPARE.match(match.group(2)) else flops).add(match.group(2).lstrip("\\"))
+    return flops, spares
 
 
 def main():
@@ -61,20 +63,22 @@ def main():
 
     # Chains against the netlist
     chains = read_chains(args.chains)
-    flops = read_scan_flops(args.netlist)
+    flops, spares = read_scan_flops(args.netlist)
     listed = [name for chain in range(CHAINS) for name in chains[chain]]
     problems = []
     if len(listed) != len(set(listed)):
         problems.append(f"{len(listed) - len(set(listed))} flops listed in more than one place")
-    missing = sorted(set(listed) - flops)
+    missing = sorted(set(listed) - flops - spares)
     unchained = sorted(flops - set(listed))
     if missing:
         problems.append(f"{len(missing)} listed flops not in the netlist, first {missing[0]}")
     if unchained:
         problems.append(f"{len(unchained)} scan flops in no chain, first {unchained[0]}")
+    if set(listed) & spares:
+        problems.append(f"{len(set(listed) & spares)} spare flops in a chain")
     for problem in problems:
         print(f"ERROR {problem}")
-    print(f"{len(flops)} scan flops in the netlist, {len(listed)} in {CHAINS} chains")
+    print(f"{len(flops)} scan flops in the netlist, {len(listed)} in {CHAINS} chains, {len(spares)} spare flops left out")
 
     # Every scan flop has only QN, so each one inverts the bit it passes on.
     with open(out / "chains.hex", "w") as description:
