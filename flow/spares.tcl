@@ -154,7 +154,8 @@ foreach inst [$block getInsts] {
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-# A group of cells goes on the free span nearest its target, in the orientation of its row.
+# A group of cells goes on the free span nearest its target, in the orientation of its row. FIRM is the
+# database's fixed status, written FIXED in the DEF.
 proc place_group {insts x y} {
     upvar rows rows occupied occupied
     set width 0
