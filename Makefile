@@ -61,7 +61,7 @@ $(BUILD)/%.inputs: FORCE $$(INPUTS_$$*)
 
 LAYOUT := flow/settings.tcl constraints/func.sdc tools/stage.tcl $(MACRO_LIBS_FAST)
 INPUTS_1_synth = design.json $(RTL) constraints/func.sdc tools/synth.tcl
-INPUTS_2_floorplan = $(BUILD)/1_synth.v $(LAYOUT) flow/floorplan.py flow/pins.py flow/floorplan.tcl
+INPUTS_2_floorplan = $(BUILD)/1_synth.v $(LAYOUT) flow/floorplan.py flow/pins.py flow/floorplan.tcl flow/spares.tcl
 INPUTS_3_grid = $(BUILD)/2_floorplan.odb $(LAYOUT) flow/grid.tcl
 INPUTS_4_scan = $(BUILD)/3_grid.odb $(LAYOUT) flow/scan_swap.tcl
 INPUTS_5_place = $(BUILD)/4_scan.odb $(LAYOUT) flow/place.tcl flow/scan_stitch.tcl

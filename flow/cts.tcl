@@ -42,6 +42,9 @@ foreach iterm $macro_pins {
 global_connect
 clock_tree_synthesis -clk_nets clk_macros -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers
 
+# The spare flops are sinks of the register tree, so they are kept from repair only once it is built.
+set_dont_touch [get_cells spare_*]
+
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
