@@ -23,3 +23,49 @@ built = "../../views/revision_b/upmixer.lef"
 [[rebuilt]]
 committed = "views/revision_b/*.sdc"
 built = "../../views/revision_b/*.sdc"
+
+# Feed points where the top's Pad straps cross the M9 straps, 21.6 um apart on each strap, at the phase
+# that gave the worst drop (written by flow/feed_points.py)
+[power.sources]
+VDD = [
+    ["M9", 203.360, 22.156], ["M9", 203.360, 43.756], ["M9", 203.360, 65.356], ["M9", 203.360, 86.956],
+    ["M9", 203.360, 108.556], ["M9", 203.360, 130.156], ["M9", 203.360, 151.756], ["M9", 181.760, 22.156],
+    ["M9", 181.760, 43.756], ["M9", 181.760, 65.356], ["M9", 181.760, 86.956], ["M9", 181.760, 108.556],
+    ["M9", 181.760, 130.156], ["M9", 181.760, 151.756], ["M9", 160.160, 22.156], ["M9", 160.160, 43.756],
+    ["M9", 160.160, 65.356], ["M9", 160.160, 86.956], ["M9", 160.160, 108.556], ["M9", 160.160, 130.156],
+    ["M9", 160.160, 151.756], ["M9", 138.560, 22.156], ["M9", 138.560, 43.756], ["M9", 138.560, 65.356],
+    ["M9", 138.560, 86.956], ["M9", 138.560, 108.556], ["M9", 138.560, 130.156], ["M9", 138.560, 151.756],
+    ["M9", 116.960, 22.156], ["M9", 116.960, 43.756], ["M9", 116.960, 65.356], ["M9", 116.960, 86.956],
+    ["M9", 116.960, 108.556], ["M9", 116.960, 130.156], ["M9", 116.960, 151.756], ["M9", 95.360, 22.156],
+    ["M9", 95.360, 43.756], ["M9", 95.360, 65.356], ["M9", 95.360, 86.956], ["M9", 95.360, 108.556],
+    ["M9", 95.360, 130.156], ["M9", 95.360, 151.756], ["M9", 73.760, 22.156], ["M9", 73.760, 43.756],
+    ["M9", 73.760, 65.356], ["M9", 73.760, 86.956], ["M9", 73.760, 108.556], ["M9", 73.760, 130.156],
+    ["M9", 73.760, 151.756], ["M9", 52.160, 22.156], ["M9", 52.160, 43.756], ["M9", 52.160, 65.356],
+    ["M9", 52.160, 86.956], ["M9", 52.160, 108.556], ["M9", 52.160, 130.156], ["M9", 52.160, 151.756],
+    ["M9", 30.560, 22.156], ["M9", 30.560, 43.756], ["M9", 30.560, 65.356], ["M9", 30.560, 86.956],
+    ["M9", 30.560, 108.556], ["M9", 30.560, 130.156], ["M9", 30.560, 151.756], ["M9", 8.960, 22.156],
+    ["M9", 8.960, 43.756], ["M9", 8.960, 65.356], ["M9", 8.960, 86.956], ["M9", 8.960, 108.556],
+    ["M9", 8.960, 130.156], ["M9", 8.960, 151.756],
+]
+VSS = [
+    ["M9", 222.160, 21.960], ["M9", 222.160, 43.560], ["M9", 222.160, 65.160], ["M9", 222.160, 86.760],
+    ["M9", 222.160, 108.360], ["M9", 222.160, 129.960], ["M9", 222.160, 151.560], ["M9", 200.560, 21.960],
+    ["M9", 200.560, 43.560], ["M9", 200.560, 65.160], ["M9", 200.560, 86.760], ["M9", 200.560, 108.360],
+    ["M9", 200.560, 129.960], ["M9", 200.560, 151.560], ["M9", 178.960, 21.960], ["M9", 178.960, 43.560],
+    ["M9", 178.960, 65.160], ["M9", 178.960, 86.760], ["M9", 178.960, 108.360], ["M9", 178.960, 129.960],
+    ["M9", 178.960, 151.560], ["M9", 157.360, 21.960], ["M9", 157.360, 43.560], ["M9", 157.360, 65.160],
+    ["M9", 157.360, 86.760], ["M9", 157.360, 108.360], ["M9", 157.360, 129.960], ["M9", 157.360, 151.560],
+    ["M9", 135.760, 21.960], ["M9", 135.760, 43.560], ["M9", 135.760, 65.160], ["M9", 135.760, 86.760],
+    ["M9", 135.760, 108.360], ["M9", 135.760, 129.960], ["M9", 135.760, 151.560], ["M9", 114.160, 21.960],
+    ["M9", 114.160, 43.560], ["M9", 114.160, 65.160], ["M9", 114.160, 86.760], ["M9", 114.160, 108.360],
+    ["M9", 114.160, 129.960], ["M9", 114.160, 151.560], ["M9", 92.560, 21.960], ["M9", 92.560, 43.560],
+    ["M9", 92.560, 65.160], ["M9", 92.560, 86.760], ["M9", 92.560, 108.360], ["M9", 92.560, 129.960],
+    ["M9", 92.560, 151.560], ["M9", 70.960, 21.960], ["M9", 70.960, 43.560], ["M9", 70.960, 65.160],
+    ["M9", 70.960, 86.760], ["M9", 70.960, 108.360], ["M9", 70.960, 129.960], ["M9", 70.960, 151.560],
+    ["M9", 49.360, 21.960], ["M9", 49.360, 43.560], ["M9", 49.360, 65.160], ["M9", 49.360, 86.760],
+    ["M9", 49.360, 108.360], ["M9", 49.360, 129.960], ["M9", 49.360, 151.560], ["M9", 27.760, 21.960],
+    ["M9", 27.760, 43.560], ["M9", 27.760, 65.160], ["M9", 27.760, 86.760], ["M9", 27.760, 108.360],
+    ["M9", 27.760, 129.960], ["M9", 27.760, 151.560], ["M9", 6.160, 21.960], ["M9", 6.160, 43.560],
+    ["M9", 6.160, 65.160], ["M9", 6.160, 86.760], ["M9", 6.160, 108.360], ["M9", 6.160, 129.960],
+    ["M9", 6.160, 151.560],
+]

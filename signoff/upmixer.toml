@@ -49,3 +49,8 @@ reason = "mux-D scan flops are swapped in after the floorplan and stitched into 
 
 [power]
 workload = "test=workload"
+
+# The block keeps half of the specification's 3% per rail, since the top's drop adds to it
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
