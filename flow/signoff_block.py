@@ -141,6 +141,13 @@ def main():
                     "tests/checks/liberty_ports.py", "tests/checks/liberty_ports.tcl", "flow/views.mk",
                     "tools/views.mk", "constraints/func.sdc"],
             needs=[flow, "views"])
+        placed = [f"build/flow/{run}/5_place.def", f"build/flow/{run}/4_scan.def", f"build/flow/{run}/2_floorplan_plan.json",
+                  "flow/check_floorplan.py", "flow/settings.tcl"]
+        add(f"floorplan-check-{revision}", make + ["-C", cwd, "check", f"RUN={run}"], cwd=".",
+            inputs=[f"{cwd}/{name}" for name in placed], needs=[flow])
+        add(f"abstract-check-{revision}", make + ["abstract-check", f"ABSTRACT_REVISION={revision}"],
+            inputs=[f"build/views/revision_{revision}", "tests/checks/abstract_check.py", "flow/views.mk"],
+            needs=["views"])
     add("pins-check-b", make + ["pins-check", "PINS_REFERENCE=build/flow/main/8_finish.def",
                                 f"PINS_REVISION={revb_layout}/8_finish.def"],
         inputs=["build/flow/main/8_finish.def", f"{revb_layout}/8_finish.def", "tests/checks/compare_pins.py"],
