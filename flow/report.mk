@@ -17,7 +17,7 @@ clock-report:
 # split runs in OpenROAD, which reads the layout as DEF.
 POWER_RUN ?= build/signoff/upmixer-a
 FEED_VDD ?= 22.156
-FEED_VSS ?= 21.96
+FEED_VSS ?= 23.9
 IR_JOBS ?= 6
 IR_SPLIT := python3 flow/ir_layers.py --layout $(BUILD)/8_finish.def --power $(POWER_RUN)/power/instances.tsv \
 	--jobs $(IR_JOBS) --tool "openroad -exit -no_init -no_splash -threads 1"

@@ -48,24 +48,24 @@ VDD = [
     ["M9", 8.960, 130.156], ["M9", 8.960, 151.756],
 ]
 VSS = [
-    ["M9", 222.160, 21.960], ["M9", 222.160, 43.560], ["M9", 222.160, 65.160], ["M9", 222.160, 86.760],
-    ["M9", 222.160, 108.360], ["M9", 222.160, 129.960], ["M9", 222.160, 151.560], ["M9", 200.560, 21.960],
-    ["M9", 200.560, 43.560], ["M9", 200.560, 65.160], ["M9", 200.560, 86.760], ["M9", 200.560, 108.360],
-    ["M9", 200.560, 129.960], ["M9", 200.560, 151.560], ["M9", 178.960, 21.960], ["M9", 178.960, 43.560],
-    ["M9", 178.960, 65.160], ["M9", 178.960, 86.760], ["M9", 178.960, 108.360], ["M9", 178.960, 129.960],
-    ["M9", 178.960, 151.560], ["M9", 157.360, 21.960], ["M9", 157.360, 43.560], ["M9", 157.360, 65.160],
-    ["M9", 157.360, 86.760], ["M9", 157.360, 108.360], ["M9", 157.360, 129.960], ["M9", 157.360, 151.560],
-    ["M9", 135.760, 21.960], ["M9", 135.760, 43.560], ["M9", 135.760, 65.160], ["M9", 135.760, 86.760],
-    ["M9", 135.760, 108.360], ["M9", 135.760, 129.960], ["M9", 135.760, 151.560], ["M9", 114.160, 21.960],
-    ["M9", 114.160, 43.560], ["M9", 114.160, 65.160], ["M9", 114.160, 86.760], ["M9", 114.160, 108.360],
-    ["M9", 114.160, 129.960], ["M9", 114.160, 151.560], ["M9", 92.560, 21.960], ["M9", 92.560, 43.560],
-    ["M9", 92.560, 65.160], ["M9", 92.560, 86.760], ["M9", 92.560, 108.360], ["M9", 92.560, 129.960],
-    ["M9", 92.560, 151.560], ["M9", 70.960, 21.960], ["M9", 70.960, 43.560], ["M9", 70.960, 65.160],
-    ["M9", 70.960, 86.760], ["M9", 70.960, 108.360], ["M9", 70.960, 129.960], ["M9", 70.960, 151.560],
-    ["M9", 49.360, 21.960], ["M9", 49.360, 43.560], ["M9", 49.360, 65.160], ["M9", 49.360, 86.760],
-    ["M9", 49.360, 108.360], ["M9", 49.360, 129.960], ["M9", 49.360, 151.560], ["M9", 27.760, 21.960],
-    ["M9", 27.760, 43.560], ["M9", 27.760, 65.160], ["M9", 27.760, 86.760], ["M9", 27.760, 108.360],
-    ["M9", 27.760, 129.960], ["M9", 27.760, 151.560], ["M9", 6.160, 21.960], ["M9", 6.160, 43.560],
-    ["M9", 6.160, 65.160], ["M9", 6.160, 86.760], ["M9", 6.160, 108.360], ["M9", 6.160, 129.960],
-    ["M9", 6.160, 151.560],
+    ["M9", 222.160, 23.900], ["M9", 222.160, 45.500], ["M9", 222.160, 67.100], ["M9", 222.160, 88.700],
+    ["M9", 222.160, 110.300], ["M9", 222.160, 131.900], ["M9", 222.160, 153.500], ["M9", 200.560, 23.900],
+    ["M9", 200.560, 45.500], ["M9", 200.560, 67.100], ["M9", 200.560, 88.700], ["M9", 200.560, 110.300],
+    ["M9", 200.560, 131.900], ["M9", 200.560, 153.500], ["M9", 178.960, 23.900], ["M9", 178.960, 45.500],
+    ["M9", 178.960, 67.100], ["M9", 178.960, 88.700], ["M9", 178.960, 110.300], ["M9", 178.960, 131.900],
+    ["M9", 178.960, 153.500], ["M9", 157.360, 23.900], ["M9", 157.360, 45.500], ["M9", 157.360, 67.100],
+    ["M9", 157.360, 88.700], ["M9", 157.360, 110.300], ["M9", 157.360, 131.900], ["M9", 157.360, 153.500],
+    ["M9", 135.760, 23.900], ["M9", 135.760, 45.500], ["M9", 135.760, 67.100], ["M9", 135.760, 88.700],
+    ["M9", 135.760, 110.300], ["M9", 135.760, 131.900], ["M9", 135.760, 153.500], ["M9", 114.160, 23.900],
+    ["M9", 114.160, 45.500], ["M9", 114.160, 67.100], ["M9", 114.160, 88.700], ["M9", 114.160, 110.300],
+    ["M9", 114.160, 131.900], ["M9", 114.160, 153.500], ["M9", 92.560, 23.900], ["M9", 92.560, 45.500],
+    ["M9", 92.560, 67.100], ["M9", 92.560, 88.700], ["M9", 92.560, 110.300], ["M9", 92.560, 131.900],
+    ["M9", 92.560, 153.500], ["M9", 70.960, 23.900], ["M9", 70.960, 45.500], ["M9", 70.960, 67.100],
+    ["M9", 70.960, 88.700], ["M9", 70.960, 110.300], ["M9", 70.960, 131.900], ["M9", 70.960, 153.500],
+    ["M9", 49.360, 23.900], ["M9", 49.360, 45.500], ["M9", 49.360, 67.100], ["M9", 49.360, 88.700],
+    ["M9", 49.360, 110.300], ["M9", 49.360, 131.900], ["M9", 49.360, 153.500], ["M9", 27.760, 23.900],
+    ["M9", 27.760, 45.500], ["M9", 27.760, 67.100], ["M9", 27.760, 88.700], ["M9", 27.760, 110.300],
+    ["M9", 27.760, 131.900], ["M9", 27.760, 153.500], ["M9", 6.160, 23.900], ["M9", 6.160, 45.500],
+    ["M9", 6.160, 67.100], ["M9", 6.160, 88.700], ["M9", 6.160, 110.300], ["M9", 6.160, 131.900],
+    ["M9", 6.160, 153.500],
 ]
