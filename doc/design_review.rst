@@ -3,10 +3,12 @@ Design review
 =======================
 
 The architecture was reviewed against the requirements before design work
-started, by reviewers who worked concrete cases through it, and again later by
-a second reading of the plan. Each finding below gives the failing case, its
-severity, what the design does about it and the test or run that covers it.
-Findings R1 to R12 come from the first review and S1 to S6 from the second.
+started, by working concrete cases through it, and again later by a second
+reading of the plan. The plan for release 1.1 (supply feed, spare cells and
+abstract) was reviewed the same way. Each finding below gives the failing
+case, its severity, what the design does about it and the test or run that
+covers it. Findings R1 to R12 come from the first review, S1 to S6 from the
+second and G1 to G9 from the review of release 1.1.
 
 First review
 ============
@@ -163,3 +165,96 @@ Second review
      - Passes write into the other register-file set, and the bank map is
        checked for every access of the schedule.
      - Schedule model access check; bank assertion in the engine.
+
+Release 1.1 review
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Spare flops with their clocks tied low leave about 60 register clock
+       pins that no clock reaches, and tied data pins with no clocked
+       arrival, so the timing setup lists unclocked registers and
+       unconstrained endpoints. A false path clears neither.
+     - serious
+     - One spare flop a cluster, a sink of the register tree, holding its
+       own value (``D`` and ``SI`` from ``QN`` through an inverter, ``SE``
+       from ``scan_en``). Logic inputs are tied low.
+     - ``check_setup`` in the placement stage; CI's flow to placement;
+       sign-off ``constrained``, ``structure``, ``equiv`` and ``rtl`` on
+       the final netlists.
+   * - G2
+     - The east bank column, with no M9 or M7 strap over it and about 50 mA
+       drawn, loses about 9 to 11 mV in M8 and M7 alone against a budget of
+       10.5 mV.
+     - serious
+     - The drop of the 1.0 layout was split by layer first. M8 at 2.7 um
+       pitch, two M7 pairs and M5 at 1.08 um over each register file, and
+       M5 pairs at the row ends beside the macro columns.
+     - Run record Supply grid for the top's feed (split before and after,
+       congestion of the lane and statistics channels); sign-off ``ir`` and
+       the 1.5% goal on both revisions.
+   * - G3
+     - Sign-off fed every M9 strap along its whole length, but a top can feed
+       it only by V9 vias at its Pad straps, and the drop along M9 between
+       them sat in neither level's share.
+     - serious
+     - Sign-off feeds each revision at the V9 points of Pad straps 21.6 um
+       apart, at the phase that gave the worst drop. The integration notes
+       state that pitch as a requirement on the top.
+     - Sign-off ``ir`` with ``[power] sources``; integration notes, section
+       Supply.
+   * - G4
+     - One set of base layers for both revisions can't hold, since revision
+       B has 49 more registers and 161 um2 more cell area than A, more than
+       a spare pool.
+     - serious
+     - Each revision has its own base layers and spare cells. B stays in
+       A's outline with equal signal and supply pins.
+     - ``make pins-check`` (signal and supply pins) and sign-off ``frozen``
+       on revision B.
+   * - G5
+     - A 30 um grid of about 30 clusters puts columns on macros and leaves
+       the frame read channel about 47 um from any spare.
+     - minor
+     - 41 clusters placed channel by channel, every register within 20 um
+       of one, none on a macro.
+     - CI floorplan check (``make check``), seen failing with one cluster
+       removed.
+   * - G6
+     - The kit has no 2:1 multiplexer cell.
+     - minor
+     - AO22 with an inverter in each cluster.
+     - Spare cell table in the integration notes.
+   * - G7
+     - A one-sided abstract check (every M9 shape inside a pin or an
+       obstruction) passes release 1.0's abstract, which blocks all of M9,
+       and a shape inside the other net's pin.
+     - minor
+     - The check also requires no M9 obstruction outside the straps and each
+       shape's net to match its pin.
+     - ``make abstract-check``; ``make abstract-selftest`` fails it on
+       release 1.0's abstract and on a pin of the wrong net.
+   * - G8
+     - Top wires on M8 over the block would couple to its M7 signal and clock
+       wires, which its extraction does not include, with revision B's hold
+       at +5.0 ps at FF in release 1.0.
+     - minor
+     - M8 stays blocked in the abstract; only M9 opens between the straps.
+     - ``make abstract-check`` (M1 to M8 blocked over the die).
+   * - G9
+     - The wide-metal spacing beside the straps leaves fewer top wires in
+       each M9 gap than the gap's track count.
+     - minor
+     - The integration notes give the usable tracks from the technology
+       LEF's spacing table: 189 minimum-width wires a gap on the block's
+       track grid, 15 at 0.5 um width.
+     - Integration notes, section Layers.
+

@@ -607,11 +607,20 @@ Power grid
 ==========
 
 M1 and M2 rails follow the rows. M5 (0.12 um, 5.4 um pitch) and M6 (0.288 um,
-5.4 um pitch) straps carry them up to M7 (0.544 um, 10.8 um pitch), and the
-block's supply pins are straps on M8 and M9 (1.6 um, 21.6 um pitch). M5 straps
-at a 4.32 um pitch cross every macro to reach its M4 supply pins. Static IR
-drop is limited to 3% of the supply on each rail, with 4 mW taken for each
-active macro.
+5.4 um pitch) straps carry them up to M7 (0.544 um, 10.8 um pitch) and M8
+(0.8 um, 2.7 um pitch), and the block's supply pins are straps on M9 (1.6 um,
+21.6 um pitch). M5 straps at a 4.32 um pitch cross each memory to reach its
+M4 supply pins. The register files draw about 15 mA each, four to a bank
+column, so their M5 runs at a 1.08 um pitch and two M7 pairs of their own
+take the current up to M8. Where a row starts or ends beside a macro column
+more than 1 um from an M5 strap, an M5 pair is added there.
+
+The top feeds the M9 straps only by V9 vias where its Pad straps cross them,
+at most 21.6 um apart. M8 is dense so that every crossing lies within
+1.35 um of an M8 strap of its net, since the drop along M9 from a crossing to
+the grid below would otherwise be most of the drop. The drops of block and
+top add, so the block takes half of the 3% per rail that the specification
+allows, 1.5%, fed at those crossings, with 4 mW taken for each active macro.
 
 Size
 ====
