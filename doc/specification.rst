@@ -342,21 +342,21 @@ and its first stage runs beside the current I3's last stage.
 Phases
 ------
 
-======  =================================================  =======  ==========
-Phase   Work                                               Lanes    Cycles (2 lanes)
-======  =================================================  =======  ==========
-F0      F stage 0 from the frame store (beside previous I3 last stage)   1   256
-F       F stages 1 to 8                                     2       8 x 128
-P1      pass 1: statistics, context out, I1 spectrum        0       257 + latency
-I1      I1 stages 0 to 7                                    2       8 x 128
-D1      I1 last stage to the overlap-add                    1       256
-P2      pass 2: I2 spectrum and I3 spectrum (in place of X) 0       257 + latency
-I2      I2 stages 0 to 7                                    2       8 x 128
-D2      I2 last stage, beside I3 stage 0                    1 + 1   256
-I3      I3 stages 1 to 7                                    2       7 x 128
-D3      I3 last stage, beside the next job's F0             1       (overlapped)
-TO      tail readout, 256 beats                             0       (overlapped)
-======  =================================================  =======  ==========
+=====  ==============================================================  =====  ================
+Phase  Work                                                            Lanes  Cycles (2 lanes)
+=====  ==============================================================  =====  ================
+F0     F stage 0 from the frame store (beside previous I3 last stage)  1      256
+F      F stages 1 to 8                                                 2      8 x 128
+P1     pass 1: statistics, context out, I1 spectrum                    0      257 + latency
+I1     I1 stages 0 to 7                                                2      8 x 128
+D1     I1 last stage to the overlap-add                                1      256
+P2     pass 2: I2 spectrum and I3 spectrum (in place of X)             0      257 + latency
+I2     I2 stages 0 to 7                                                2      8 x 128
+D2     I2 last stage, beside I3 stage 0                                1 + 1  256
+I3     I3 stages 1 to 7                                                2      7 x 128
+D3     I3 last stage, beside the next job's F0                         1      (overlapped)
+TO     tail readout, 256 beats                                         0      (overlapped)
+=====  ==============================================================  =====  ================
 
 Stage ``s + 1`` of a transform starts as soon as the lanes are free and its
 first butterflies find their inputs written, which the sequencer ensures with a
