@@ -8,6 +8,9 @@ open_stage 6_cts
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $::env(BUILD)/7_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# Slew and load repair again on the routed wire lengths, with a margin, since the tree's estimate left
+# a scan enable pin 0.5 ps over its slew limit once extracted.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
 detailed_placement
