@@ -8,9 +8,12 @@ open_stage 6_cts
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $::env(BUILD)/7_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-# Slew and load repair again on the routed wire lengths, with a margin, since the tree's estimate left
-# a scan enable pin 0.5 ps over its slew limit once extracted.
+# Slew and load repair again on the routed wire lengths, with a margin. The scan enable tree is constant
+# under the case analysis, so its slews are not computed and the case is lifted for the repair: without
+# it, one scan enable pin ended 0.5 ps over its slew limit once extracted.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
 detailed_placement
