@@ -148,6 +148,8 @@ def main():
     drop = {key: (args.volts - value if args.net == "VDD" else value) for key, value in base.items()}
     worst = max(drop, key=drop.get)
     total = drop[worst]
+    if total <= 0:
+        fail(f"no drop on {args.net}: the solve drew no current from the power table")
     print(f"{args.net}: worst point {worst[0]}/{worst[1]} at ({worst[2]}, {worst[3]}) um, "
           f"{total * 1000:.2f} mV, {total / args.volts * 100:.2f}%")
     rows = []
