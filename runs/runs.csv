@@ -11,3 +11,5 @@ revb,revision B in revision A's frozen outline and pins,finish,90663,15347,13834
 rev-a,revision A rebuilt from its tag in a fresh clone,finish,90961,15298,13815,221.4x158.2,49.0,11.1,0,22.0,6.6,19.2,6.5,24.7,6.7,48,0,releases.rst,
 1.0-a,revision A in release 1.0's clean clone,finish,90947,15298,,221.3x158.2,49.0,,,,,,,24.7,6.7,,0,release-1.0.rst,PASS
 1.0-b,revision B in release 1.0's clean clone,finish,90663,15347,,221.3x158.2,49.0,,,,,,,35.8,5.0,,0,release-1.0.rst,PASS
+grid,revision A with release 1.1's supply grid and no spare cells,finish,90947,15298,,221.3x158.2,49.0,12.4,0,24.4,5.6,16.9,5.7,,,27,0,supply-grid.rst,
+spares,revision A with spare cells and release 1.0's grid,cts,90947,15298,13815,221.3x158.2,49.0,12.4,0,24.3,5.7,,,,,,,spare-cells.rst,
