@@ -82,13 +82,14 @@ models of each corner and the constraints of each mode are in
 
 Each figure below names the run that gave it:
 
-* sign-off A, the whole sign-off run of revision A at commit b39baea (run
-  ``main``);
-* sign-off B, the recorded whole sign-off run of revision B (run ``revb``,
-  routed from commit c1628b0);
+* sign-off A and sign-off B, the recorded sign-off runs of release 1.1's
+  layouts of revision A (run ``main``) and revision B (run ``revb``), made
+  from commit 001347b with every check that reads the layout;
 * clock report, ``flow/clock_report.tcl`` (``make clock-report``) on each
   revision's final layout, with the parasitics that its sign-off run
-  extracted.
+  extracted;
+* ``make ir-split`` on revision A's final layout, with the instance power of
+  sign-off A.
 
 Pins
 ----
@@ -118,85 +119,127 @@ clock pins.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the block's top straps, 1.6 um wide, on M9 (vertical,
-from y = 2.151 um to about 160.9 um) and on M8 (horizontal, from x = 2.160 to
-223.506 um). They come in pairs, ``VSS`` and then ``VDD`` 1.2 um apart, on a
-21.6 um pitch. The supply is 0.7 V at the typical corner.
+``VDD`` and ``VSS`` are the block's supply pins, 1.6 um wide straps on M9
+(vertical, from y = 2.151 um to about 160.9 um). They come in pairs, ``VSS``
+and then ``VDD`` 1.2 um apart, on a 21.6 um pitch, at the same places as in
+release 1.0. The supply is 0.7 V at the typical corner.
 
 ===  =====  ======  ==================================
 Net  Layer  Straps  Lower or left edge of strap k (um)
 ===  =====  ======  ==================================
 VSS  M9     11      x = 5.36 + 21.6 k, k = 0 to 10
 VDD  M9     10      x = 8.16 + 21.6 k, k = 0 to 9
-VSS  M8     8       y = 5.36 + 21.6 k, k = 0 to 7
-VDD  M8     8       y = 8.16 + 21.6 k, k = 0 to 7
 ===  =====  ======  ==================================
 
-The top connects its grid to every M9 strap along its length, by V9 vias
-from Pad onto the strap. The M8 straps are joined to the M9 straps inside the
-block and need no connection of their own. Note that sign-off took an ideal
-supply on all 21 M9 straps for the IR drop below, so a strap that the top
-leaves unfed puts the block's drop above that figure.
+The top feeds the block only through V9 vias from its Pad straps where they
+cross the M9 straps. This is a requirement on the top: the Pad straps of
+each net must cross every M9 strap of that net at most 21.6 um apart along
+it, with V9 vias at every crossing, and the first and last crossings must lie
+within 21.6 um of the strap's ends. The block's sign-off analysis feeds each
+net at exactly such points, 1.6 um squares on every M9 strap at
+y = 22.156 + 21.6 k um for ``VDD`` and y = 23.9 + 21.6 k um for ``VSS``
+(k = 0 to 6), which is the phase of the Pad straps that gave each net its
+worst drop in a scan over one pitch (run record Supply grid for the top's
+feed). The drop along M9 between the crossings is therefore part of the
+block's share below. A top with a finer Pad pitch only lowers it.
+
+Inside the block, M8 straps 0.8 um wide run across the core every 2.7 um for
+each net and join every M9 strap of their net, so that each V9 crossing lies
+within 1.35 um of an M8 strap. They are internal to the block and are not
+pins.
 
 Layers
 ------
 
 The block routes its signals on M2 to M7, and its grid uses M1, M2 and M5 to
 M9 with via stacks through M3 and M4 (Upmixer block specification, section
-Power grid). No metal layer is free over the block, so the abstract blocks
-M1 to M9 over the whole die, pins aside, and the top routes over the block on
-Pad alone. No top has yet been built on this abstract, so whether a top's
-router and grid generator place V9 vias onto pins inside the blocked M9 is
-untried.
+Power grid). The abstract blocks M1 to M8 over the whole die and leaves M9
+open but for the supply straps, which are the ``VDD`` and ``VSS`` pins there.
+The top can therefore route over the block on M9 between the straps, and on
+Pad.
+
+M8 stays blocked for two reasons. It holds the block's own dense M8 grid, and
+it is the layer directly above the block's M7 signal and clock wires. The
+block's parasitics are extracted with nothing above M8, so a top wire there
+would add coupling that neither the block's sign-off nor its timing views
+include, and revision B's hold slack at FF is only a few picoseconds. Top
+wires on M9 keep the block's M8 straps between them and M7.
 
 =====  =====================================  =================  ==================
 Layer  Use in the block                       Signal wire (mm),  Top over the block
                                               sign-off A, B
 =====  =====================================  =================  ==================
 M1     cell pins, supply rails                0, 0               no
-M2     signals, supply rails                  103.9, 102.9       no
-M3     signals                                159.0, 158.3       no
-M4     signals, west pins, macro pins         129.6, 129.8       no
-M5     signals, north and south pins, straps  97.9, 95.5         no
-M6     signals, straps                        94.2, 91.1         no
-M7     signals, straps                        39.4, 39.1         no
-M8     supply pins                            0, 0               no
-M9     supply pins                            0, 0               no, V9 onto pins
+M2     signals, supply rails                  102.3, 102.7       no
+M3     signals                                158.8, 157.9       no
+M4     signals, west pins, macro pins         128.5, 129.6       no
+M5     signals, north and south pins, straps  95.9, 94.5         no
+M6     signals, straps                        91.5, 96.2         no
+M7     signals, straps                        41.0, 42.3         no
+M8     supply straps                          0, 0               no
+M9     supply pins                            0, 0               between the straps
 Pad    none                                                      yes
 =====  =====================================  =================  ==================
+
+Top wires on M9 must keep the kit's wide-metal spacing from the straps. In
+the technology LEF's M9 spacing table a shape of 1 um width or more needs
+1.0 um to any shape beside it over a parallel run of 1.8 um or more, so a top
+wire that crosses the block keeps 1.0 um from the 1.6 um straps. Two narrow
+top wires need only 0.04 um between them, because the table is indexed by the
+wider shape. The gap between a ``VDD`` strap and the next ``VSS`` strap is
+17.2 um, which leaves 15.16 um for wire centres.
+
+=================================  ==========  ==============  ==============
+Top wire width and spacing (um)    Pitch (um)  Wires per gap   On the block's
+                                                               track grid
+=================================  ==========  ==============  ==============
+0.04, 0.04 (minimum)               0.08        190             189
+0.12, 0.04                         0.16        95              95
+0.5, 0.5                           1.0         15              15
+1.0, 1.0                           2.0         8               8
+=================================  ==========  ==============  ==============
+
+The block's M9 track grid is x = 0.116 + 0.08 k um. Each of the ten gaps
+holds the same count, and the 1.2 um gap inside each pair holds none. An own
+check (``make abstract-check``) holds each revision's abstract to its GDS
+both ways: every M9 shape of the layout lies inside a pin of its own net, and
+the abstract has no M9 obstruction outside the straps. No top has been built
+on this abstract, so V9 vias onto the straps and top wires in the gaps are
+untried.
 
 Clock
 -----
 
 ``clk`` drives two buffers next to its pin, the root of the register tree and
-the root of the macros' own shallow tree. Its load is about 2.6 fF in
-revision A and 2.8 fF in B (clock report, slow corner). The register latency
-is what the top balances against its other sinks, and its mean is also the
-reference of every port budget. The macros are clocked ahead of the
-registers, by about 80 ps at the slow corner and 47 to 49 ps at the fast one,
-which meets their hold without delay cells.
+the root of the macros' own shallow tree. Its load is about 2.6 fF in both
+revisions (clock report, slow corner). The register latency is what the top
+balances against its other sinks, and its mean is also the reference of every
+port budget. The macros are clocked ahead of the registers, by about 78 ps at
+the slow corner and 46 to 48 ps at the fast one, which meets their hold
+without delay cells.
 
 A pin's latency is taken midway between its early and late arrival with the
 5% derates, as sign-off takes it, and the spread is the largest latency less
-the smallest. The sinks are 15,298 registers in A, 15,347 in B and the 22
-clock pins of the macros. Figures are in ps, from the clock report.
+the smallest. The sinks are 15,339 registers in A and 15,388 in B (the 41
+spare flops among them) and the 22 clock pins of the macros. Figures are in
+ps, from the clock report.
 
 =======  =========  ===================  ===================  ========  ========
 Corner   Sinks      A min, mean, max     B min, mean, max     A spread  B spread
 =======  =========  ===================  ===================  ========  ========
-slow     registers  263.8, 270.5, 283.5  261.7, 270.0, 278.2  19.8      16.5
-slow     macros     186.5, 189.7, 194.5  187.5, 191.0, 195.6  8.0       8.1
-typical  registers  196.0, 201.5, 211.0  191.3, 200.1, 208.0  15.0      16.7
-typical  macros     137.9, 141.0, 146.3  138.7, 141.6, 146.9  8.4       8.2
-fast     registers  156.9, 162.2, 169.8  150.5, 160.1, 168.1  12.8      17.6
-fast     macros     110.0, 113.1, 118.6  110.4, 113.3, 119.0  8.6       8.6
+slow     registers  263.5, 273.2, 283.0  268.9, 277.2, 286.9  19.6      18.0
+slow     macros     192.0, 195.2, 200.3  192.0, 196.7, 202.5  8.3       10.5
+typical  registers  195.0, 202.8, 210.2  197.1, 206.2, 214.6  15.2      17.5
+typical  macros     142.6, 145.4, 150.9  142.7, 146.6, 151.7  8.3       9.1
+fast     registers  155.8, 162.7, 169.8  155.6, 165.3, 173.0  14.0      17.4
+fast     macros     113.6, 116.5, 122.4  113.7, 117.6, 122.6  8.8       8.9
 =======  =========  ===================  ===================  ========  ========
 
-The register figures agree with sign-off's own to 0.1 ps (mean latency 270.6,
-201.5 and 162.2 ps in sign-off A, 270.1, 200.0 and 160.1 ps in sign-off B).
-In sign-off the 521 registers on port paths lie within 6.6 ps (A) and 6.4 ps
-(B) of the mean at the slow corner, and the clock slew at the register pins
-is at most 26.7 ps (A) and 27.9 ps (B) at the typical corner.
+The register figures agree with sign-off's own to 0.1 ps (mean latency 273.3,
+202.8 and 162.7 ps in sign-off A, 277.2, 206.2 and 165.3 ps in sign-off B).
+In sign-off the 521 registers on port paths lie within 7.8 ps (A) and 6.1 ps
+(B) of the mean at every corner, and the clock slew at the register pins is
+at most 29.6 ps (A) and 29.7 ps (B).
 
 Port budgets
 ------------
@@ -206,11 +249,11 @@ The constraints of the two modes (``constraints/func.sdc`` and
 output delay counts from the mean clock arrival at the block's registers, not
 from the ``clk`` pin, because the constraints take as reference the register
 whose latency lies nearest that mean at every corner. For example, in
-revision A at the slow corner the mean arrival is 270.6 ps after the edge at
-the pin. An ``fs_in`` bit must then be stable 270.6 + 580 = 850.6 ps after
-that edge and keep its old value until 270.6 ps after it. An ``fs_out`` bit
-is stable 270.6 + 888 - 580 = 578.6 ps after the edge and does not change
-before 270.6 ps.
+revision A at the slow corner the mean arrival is 273.3 ps after the edge at
+the pin. An ``fs_in`` bit must then be stable 273.3 + 580 = 853.3 ps after
+that edge and keep its old value until 273.3 ps after it. An ``fs_out`` bit
+is stable 273.3 + 888 - 580 = 581.3 ps after the edge and does not change
+before 273.3 ps.
 
 =====  =========================================================  ===========  ============
 Mode   Ports                                                      Input (ps),  Output (ps),
@@ -241,8 +284,9 @@ load on every output     4 fF
 ``scan_en``              held at 0 in func and at 1 in shift
 =======================  ======================================================
 
-The asynchronous inputs meet their bound with 819 ps (``rst_n``) and 794 ps
-(``ref_tick``) to spare in sign-off A.
+``ref_tick`` meets its bound with 822 ps to spare in sign-off A and 781 ps in
+B, as the worst path of mode ``shift`` at the slow corner. Sign-off does not
+report the margin of ``rst_n`` on its own.
 
 The timing views in ``views/`` carry these budgets as arcs, and Hand-off
 views, section Timing views, gives the conventions a top must follow.
@@ -256,31 +300,38 @@ IR drop and power
 -----------------
 
 The specification's 3% per rail is shared between the block and the top,
-since their drops add. The block's static drop at the workload (typical
-corner, 4 mW a macro, ideal supply on the M9 straps) leaves the top the
-smaller remainder of the two revisions.
+since their drops add. The block takes half, 1.5% (10.5 mV), which sign-off
+holds as a goal. Its static drop is computed at the workload (typical corner,
+4 mW a macro) with the supply fed only at the V9 crossings of the top's Pad
+straps that section Supplies requires, so the drop along the M9 straps
+between the crossings is the block's. The rest of each rail is the top's, for
+its own grid from the bumps down to those crossings.
 
 ====  ==============  ==============  ===============
 Rail  Sign-off A      Sign-off B      Left to the top
 ====  ==============  ==============  ===============
-VDD   18.8 mV, 2.69%  18.7 mV, 2.67%  2.2 mV, 0.31%
-VSS   18.1 mV, 2.58%  18.0 mV, 2.56%  2.9 mV, 0.42%
+VDD   9.45 mV, 1.35%  9.39 mV, 1.34%  11.55 mV, 1.65%
+VSS   9.36 mV, 1.34%  9.29 mV, 1.33%  11.64 mV, 1.66%
 ====  ==============  ==============  ===============
 
-The worst point of both rails lies at the register file ``u_fft.u_ws3``
-(107.7, 53.2 um) in both revisions. The block draws about 224 mA at the
-workload, so the top's grid from its bumps to the M9 straps has about
-10 milliohm to spend on VDD.
+The worst point of both rails lies at the register file ``u_fft.u_ws0``
+(46.1, 19.1 um), at the south end of the west bank column, in both
+revisions. At that point 3.9 mV of VDD's 9.45 mV (and 4.9 of VSS's 9.36) is
+spent along M9 between a crossing and the block's M8 straps, 1.7 (0.9) in M8
+and the rest below M8 (``make ir-split`` on revision A's final layout, run
+record Supply grid for the top's feed). The block draws about 224 mA at the
+workload, so the top has about 50 milliohm to spend on VDD from its bumps to
+the crossings.
 
 ==============================  ==========  ==========
 Power at the workload (mW, TT)  Sign-off A  Sign-off B
 ==============================  ==========  ==========
-clock network                   6.1         6.1
-registers                       15.5        15.8
-logic                           9.8         10.4
+clock network                   6.3         5.9
+registers                       15.6        15.6
+logic                           9.8         9.8
 macros                          124.9       124.9
-total                           156.3       157.1
-leakage, included above         1.9         2.0
+total                           156.6       156.2
+leakage, included above         1.9         1.9
 ==============================  ==========  ==========
 
 The workload is the testbench run ``test=workload`` on the final netlist,
@@ -311,6 +362,143 @@ B         16      959, or 960 in chains 5, 10 and 15  ``build/flow/revb/5_place_
                                                       revision B tree
 ========  ======  ==================================  =============================================
 
+Spare cells
+-----------
+
+The base layers of each revision hold 41 clusters of spare cells for
+metal-only changes. Each cluster has 16 cells in two neighbouring rows, about
+3.5 um by 0.54 um: one scan flop of the registers' own type
+(``SDFHx1_ASAP7_75t_R``, which 13,816 of revision A's 15,298 registers use),
+its hold inverter, two inverters, two buffers, two NAND2, two NOR2, one AOI22,
+one OAI22, one XOR2, one AO22, a TIELO and a TIEHI. The kit has no 2:1
+multiplexer, so a multiplexer is built from the AO22 and one of the
+inverters. Every spare cell is named ``spare_NN_CELL``, where ``NN`` is the
+cluster and ``CELL`` the name in the first table below.
+
+The floorplan places the clusters before the standard cells, so placement
+works around them, and fixes them. ``flow/spares.tcl`` finds the channels
+from the rows that remain once the macros and their halos are cut out and
+gives each of the seven channels the fewest clusters in columns and rows that
+reach every free site within 19.5 um of a cluster's centre. The floorplan
+check (``make check``, in CI too) holds the count, the contents of each
+cluster, a driver on every spare input, the flop's hold loop, and that every
+register lies within 20 um of a cluster's centre, in a straight line from the
+register's centre to the centre of the box around the cluster's cells. The
+farthest register lies 18.69 um from a cluster in revision A and 18.75 um in
+B. The clusters sit at the same places in both revisions.
+
+.. Generated by flow/spare_table.py from build/flow/main/8_finish.def
+
+.. table:: Cells of every spare cluster
+
+   =====  ===================  ===================================================================================================
+   Cell   Master               Pins
+   =====  ===================  ===================================================================================================
+   flop   SDFHx1_ASAP7_75t_R   CLK clk through 7 buffers, QN spare_NN_q, D spare_NN_d, SE scan_en through 5 buffers, SI spare_NN_d
+   hold   INVx1_ASAP7_75t_R    A spare_NN_q, Y spare_NN_d
+   tielo  TIELOx1_ASAP7_75t_R  L spare_NN_low
+   tiehi  TIEHIx1_ASAP7_75t_R  H open
+   inv0   INVx2_ASAP7_75t_R    A spare_NN_low, Y open
+   inv1   INVx2_ASAP7_75t_R    A spare_NN_low, Y open
+   buf0   BUFx2_ASAP7_75t_R    A spare_NN_low, Y open
+   buf1   BUFx2_ASAP7_75t_R    A spare_NN_low, Y open
+   nand0  NAND2x1_ASAP7_75t_R  A spare_NN_low, B spare_NN_low, Y open
+   nand1  NAND2x1_ASAP7_75t_R  A spare_NN_low, B spare_NN_low, Y open
+   nor0   NOR2x1_ASAP7_75t_R   A spare_NN_low, B spare_NN_low, Y open
+   nor1   NOR2x1_ASAP7_75t_R   A spare_NN_low, B spare_NN_low, Y open
+   aoi22  AOI22x1_ASAP7_75t_R  A1 spare_NN_low, A2 spare_NN_low, B1 spare_NN_low, B2 spare_NN_low, Y open
+   oai22  OAI22x1_ASAP7_75t_R  A1 spare_NN_low, A2 spare_NN_low, B1 spare_NN_low, B2 spare_NN_low, Y open
+   xor2   XOR2x2_ASAP7_75t_R   A spare_NN_low, B spare_NN_low, Y open
+   ao22   AO22x1_ASAP7_75t_R   A1 spare_NN_low, A2 spare_NN_low, B1 spare_NN_low, B2 spare_NN_low, Y open
+   =====  ===================  ===================================================================================================
+
+.. table:: Spare clusters, centres in die coordinates
+
+   ========  ======  ======  ====================================================  =====
+   Cluster   x (um)  y (um)  Place                                                 Cells
+   ========  ======  ======  ====================================================  =====
+   spare_00  5.8     14.6    beside the frame store macros                         16
+   spare_01  5.8     39.7    beside the frame store macros                         16
+   spare_02  30.5    15.9    frame read channel                                    16
+   spare_03  30.5    43.2    frame read channel                                    16
+   spare_04  30.5    70.7    frame read channel                                    16
+   spare_05  30.5    98.3    frame read channel                                    16
+   spare_06  30.5    125.5   frame read channel                                    16
+   spare_07  64.2    15.9    beside the lane channel macros                        16
+   spare_08  64.2    43.2    beside the lane channel macros                        16
+   spare_09  64.2    70.7    beside the lane channel macros                        16
+   spare_10  64.2    98.3    beside the lane channel macros                        16
+   spare_11  64.2    125.5   beside the lane channel macros                        16
+   spare_12  89.7    15.9    beside the lane channel macros                        16
+   spare_13  89.7    43.2    beside the lane channel macros                        16
+   spare_14  89.7    70.7    beside the lane channel macros                        16
+   spare_15  89.7    98.3    beside the lane channel macros                        16
+   spare_16  89.7    125.5   beside the lane channel macros                        16
+   spare_17  126.8   14.6    statistics and steering channel                       16
+   spare_18  126.8   39.7    statistics and steering channel                       16
+   spare_19  154.4   14.6    statistics and steering channel                       16
+   spare_20  154.4   39.7    statistics and steering channel                       16
+   spare_21  182.1   14.6    overlap-add channel                                   16
+   spare_22  182.1   39.7    overlap-add channel                                   16
+   spare_23  209.7   14.6    below the tail                                        16
+   spare_24  209.7   39.7    below the tail                                        16
+   spare_25  125.8   67.0    statistics and steering channel                       16
+   spare_26  125.8   95.8    statistics and steering channel                       16
+   spare_27  125.8   124.7   statistics and steering channel                       16
+   spare_28  151.3   67.0    statistics and steering channel                       16
+   spare_29  151.3   95.8    statistics and steering channel                       16
+   spare_30  151.3   124.7   statistics and steering channel                       16
+   spare_31  194.3   67.0    overlap-add channel                                   16
+   spare_32  194.3   95.8    overlap-add channel                                   16
+   spare_33  194.3   124.7   overlap-add channel                                   16
+   spare_34  18.0    149.9   north band, over the frame store                      16
+   spare_35  49.6    149.9   north band, over the banks west                       16
+   spare_36  81.2    149.9   north band, over the lane channel                     16
+   spare_37  112.9   149.9   north band, over the statistics and steering channel  16
+   spare_38  144.5   149.9   north band, over the statistics and steering channel  16
+   spare_39  176.1   149.7   north band, over the context and bin statistics       16
+   spare_40  207.7   149.9   north band, over the tail                             16
+   ========  ======  ======  ====================================================  =====
+
+41 clusters, 656 cells, 69.3 um2.
+
+The tables were generated by ``flow/spare_table.py`` from revision A's final
+layout. The pins of the first table are those of cluster 00, with its nets
+written as ``spare_NN``. The buffer counts on ``clk`` and ``scan_en`` differ
+from cluster to cluster and between the revisions.
+
+A metal-only change takes its cells from the cluster nearest the logic that it
+changes and leaves every cell where it is. The spare cells and the tie nets
+``spare_NN_low`` are marked dont_touch so that timing repair leaves them
+alone, so the change script lifts that mark from the cells and nets that it
+rewires. It then disconnects the inputs that it uses from ``spare_NN_low``,
+connects them and the cell's output to their new nets, destroys the wires of
+every net whose pins changed (the tie net included) and routes them again
+incrementally. An input that the function does not need stays on
+``spare_NN_low``. An input that must be held high moves to the output of
+``spare_NN_tiehi``, which is otherwise open. For a multiplexer with select
+``s``, ``y = s ? a : b``, the AO22 takes ``s`` and ``a`` on ``A1`` and
+``A2``, and ``b`` and the output of ``inv0`` (driven by ``s``) on ``B1`` and
+``B2``.
+
+The spare flop holds its value while it is unused. Its ``D`` and ``SI`` take
+its own output through the hold inverter (net ``spare_NN_d``), and ``SE`` is
+on ``scan_en``, so it keeps its value in both modes. Its clock pin is a sink
+of the register tree, so its clock arrives with that of the registers around
+it and a change needs no clock work. To use it, the change moves ``D`` from
+``spare_NN_d`` to the new next-state net, and ``spare_NN_d`` then carries the
+true output and ``QN`` its inverse. Note that the flop has no reset, like
+every scan flop of the kit, so a register that must reset takes the internal
+reset into its next-state logic. The spare flops are in none of the 16 scan
+chains, so a flop brought into use is not covered by the shift test. No
+change has been made with the spares yet, so this procedure is untested.
+
+The 656 spare cells take 69.3 um2, 0.50% of the scan netlist's cells. The
+utilization figure keeps its definition (the scan netlist's cell area before
+placement repair over the 28,210 um2 of core outside the macros) and does not
+count the spares: 48.97% in revision A and 49.04% in B, or 49.22% and 49.29%
+with them (floorplan check of each revision's final run).
+
 Caveats
 -------
 
@@ -325,4 +513,8 @@ Caveats
   Markers in rules that stock blocks break too (48,409 in 13 rules in A,
   46,585 in 14 in B) were not judged. The rest of the die and the macros'
   insides were not checked.
-* The IR drop is static, with an ideal supply on each M9 strap.
+* The IR drop is static, with ideal supplies at the feed points that section
+  Supplies requires of the top. The worst phase of the Pad straps was found
+  by a scan over one pitch in steps of 2.7 um, refined to 0.15 to 0.3 um near
+  the worst. The solver's result moves in steps with the phase, so a phase
+  between two that were tried may read a little more.
