@@ -52,9 +52,23 @@ at the south end of the west bank column, and more than half of the drop is
 M9: each crossing lies 10.8 um from the nearest M8 strap of its net, 2.7 ohm
 of 1.6 um strap, and the bank columns' register files draw about 15 mA each.
 Sign-off's own run with those feed points read 5.35% and 4.47% for revision
-A and 5.39% for revision B's VDD. The ten worst points of the Pad feed are
-the register files of both bank columns and the rows just west of the west
-column (about 31 mV at x = 40.2 um, y = 17.0 um).
+A and 5.39% for revision B's VDD. The worst points, from the first step's
+voltage table (mV of drop):
+
+==========================  ===============  ============  ==========  ==========
+Point                       Place (um)       Strap VDD     Pad VDD     Pad VSS
+==========================  ===============  ============  ==========  ==========
+``u_fft.u_ws0``             46.1, 19.1       15.93         37.47       31.27
+``u_fft.u_ws1``             46.1, 53.2       17.82         32.77       29.12
+``u_fft.u_ws2``             107.7, 19.1      17.32         33.60       28.93
+``u_fft.u_ws3``             107.7, 53.2      18.81         below 31.2  27.97
+``u_fft.u_ss2``             107.7, 87.3      17.92         below 31.2  26.55
+rows west of west banks     40.2 to 40.8,    below 15.5    31.15       25.99
+                            17.0
+==========================  ===============  ============  ==========  ==========
+
+The register files of both bank columns take every one of the worst places,
+and the rows just west of the west column follow.
 
 Grids tried
 ===========
