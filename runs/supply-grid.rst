@@ -61,8 +61,8 @@ Point                       Place (um)       Strap VDD     Pad VDD     Pad VSS
 ``u_fft.u_ws0``             46.1, 19.1       15.93         37.47       31.27
 ``u_fft.u_ws1``             46.1, 53.2       17.82         32.77       29.12
 ``u_fft.u_ws2``             107.7, 19.1      17.32         33.60       28.93
-``u_fft.u_ws3``             107.7, 53.2      18.81         below 31.2  27.97
-``u_fft.u_ss2``             107.7, 87.3      17.92         below 31.2  26.55
+``u_fft.u_ws3``             107.7, 53.2      18.81         below 31.1  27.97
+``u_fft.u_ss2``             107.7, 87.3      17.92         below 31.1  26.55
 rows west of west banks     40.2 to 40.8,    below 15.5    31.15       25.99
                             17.0
 ==========================  ===============  ============  ==========  ==========
