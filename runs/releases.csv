@@ -2,3 +2,4 @@ tag,commit,message
 rev-a,b39baeaa91e3b9f9ba787da2349ae7f5c74f9231,Revision A signed off (SIGNOFF PASS upmixer-a from a clean clone)
 rev-b,4858c958d030b762be7802804512962dd17db433,Revision B signed off in revision A's outline (SIGNOFF PASS upmixer-b)
 1.0,45a0c68816f2afdc1a99fe3de3ab928ebb29e6af,Release 1.0: both revisions SIGNOFF PASS and every own check passed from one make signoff on a clean clone
+1.1,6c898c8698c155634bb7be790ed6c58f98fecbf0,"Release 1.1: new base layers for integration (drop budget at the top's feed, spare cells, abstract open on M9), both revisions SIGNOFF PASS with lock judged and every own check passed from one make signoff on a clean clone"

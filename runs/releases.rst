@@ -27,6 +27,9 @@ rev-b    4858c95   revision B signed off in revision A's outline
 1.0      45a0c68   release 1.0, both revisions from one ``make signoff``
                    on a clean clone (run record Release 1.0 from a clean
                    clone)
+1.1      6c898c8   release 1.1, new base layers of both revisions from one
+                   ``make signoff`` on a clean clone beside the locked
+                   limits (run record Release 1.1 from a clean clone)
 =======  ========  =====================================================
 
 Revision A rebuilt from its tag

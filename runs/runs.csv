@@ -13,3 +13,5 @@ rev-a,revision A rebuilt from its tag in a fresh clone,finish,90961,15298,13815,
 1.0-b,revision B in release 1.0's clean clone,finish,90663,15347,,221.3x158.2,49.0,,,,,,,35.8,5.0,,0,release-1.0.rst,PASS
 grid,revision A with release 1.1's supply grid and no spare cells,finish,90947,15298,,221.3x158.2,49.0,12.4,0,24.4,5.6,16.9,5.7,,,27,0,supply-grid.rst,
 spares,revision A with spare cells and release 1.0's grid,cts,90947,15298,13815,221.3x158.2,49.0,12.4,0,24.3,5.7,,,,,,,spare-cells.rst,
+1.1-a,revision A in release 1.1's clean clone,finish,90947,15298,,221.3x158.2,49.0,12.4,0,19.9,5.0,24.1,7.5,33.0,7.2,22,0,release-1.1.rst,PASS
+1.1-b,revision B in release 1.1's clean clone,finish,90663,15347,,221.3x158.2,49.0,11.3,0,27.9,6.0,17.0,6.5,24.9,6.2,17,0,release-1.1.rst,PASS
