@@ -82,9 +82,10 @@ models of each corner and the constraints of each mode are in
 
 Each figure below names the run that gave it:
 
-* sign-off A and sign-off B, the recorded sign-off runs of release 1.1's
-  layouts of revision A (run ``main``) and revision B (run ``revb``), made
-  from commit 001347b with every check that reads the layout;
+* sign-off A and sign-off B, the whole sign-off runs of revision A (run
+  ``main``) and revision B (run ``revb``) in release 1.1's clean clone at
+  commit 6c898c8, whose layouts are byte for byte those of the recorded runs
+  in the working checkout;
 * clock report, ``flow/clock_report.tcl`` (``make clock-report``) on each
   revision's final layout, with the parasitics that its sign-off run
   extracted;
@@ -510,8 +511,9 @@ Caveats
   checked at their LEF pins.
 * DRC ran the flow's deck on the windows that sign-off samples, 79 of the
   die's 391 windows of 10 um (a fifth, drawn by its seed), in both revisions.
-  Markers in rules that stock blocks break too (48,409 in 13 rules in A,
-  46,585 in 14 in B) were not judged. The rest of the die and the macros'
+  Markers in rules that stock blocks break too (80,732 in 15 rules in A,
+  80,911 in 14 in B, most of them via enclosure rules such as
+  ``V7.M8.AUX.2`` at the grid's M7 to M8 vias) were not judged. The rest of the die and the macros'
   insides were not checked.
 * The IR drop is static, with ideal supplies at the feed points that section
   Supplies requires of the top. The worst phase of the Pad straps was found
