@@ -43,6 +43,11 @@ command exited 0. Its summary, with the log paths cut and long lines folded::
                                  equal to build/flow/main/8_finish.def's ... (0.0 min, exit 0)
     BLOCK PASS: 19 of 19 steps passed
 
+Once this record's excerpts had been read, a second ``make signoff`` on the
+same clone took 6 seconds: both flows and the views had nothing to do, and
+every other step was kept on unchanged inputs, with the same summary and
+``BLOCK PASS``.
+
 Every sign-off check that applies passed on both revisions, ``lock`` among
 them: the locked limits beside the clone were compared for revision A from
 the clone's root and for revision B from its tree, whose neighbours
