@@ -10,7 +10,7 @@ each channel with the updated context. It is one flat ASAP7 block at
 1.125 GHz with 14 SRAM macros. Revision A is the base design and revision B
 adds transient-aware smoothing in the same outline and pins.
 
-![Revision A, placed: macros, channels and pin edges](doc/floorplan.png)
+![Revision A, placed: macros, channels, spare clusters and pin edges](doc/floorplan.png)
 
 The picture shows revision A after placement, with the routing hidden: the
 frame store and window memory at the west edge, the eight register files in
@@ -22,52 +22,64 @@ routed layout is in `doc/layout.png`.
 
 ## Targets and results
 
-Both revisions' figures come from the release run of release 1.0: one
-`make signoff` on a clean clone of commit 45a0c68 with an empty build folder
-(run record Release 1.0 from a clean clone). Revision A's figures equal its
-earlier recorded main run, and both equal `runs/signoff.csv`. The
-specification's limits are locked in `signoff/upmixer.limits.toml`.
+Both revisions' figures come from the release run of release 1.1: one
+`make signoff` on a clean clone of commit 6c898c8 with an empty build folder
+(run record Release 1.1 from a clean clone). The specification's limits are
+locked in `signoff/upmixer.limits.toml`; the drop budget of 1.5% is the
+project's own goal in `signoff/upmixer.toml`.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Clock, functional mode | 1.125 GHz (888 ps) at SS 0.63 V 100 C with 5% OCV | setup slack +24.7 ps | +35.8 ps |
-| Hold, SS and FF, both modes | 0 ps or better | +6.7 ps | +5.0 ps |
+| Clock, functional mode | 1.125 GHz (888 ps) at SS 0.63 V 100 C with 5% OCV | setup slack +33.0 ps | +24.9 ps |
+| Hold, SS and FF, both modes | 0 ps or better | +7.2 ps | +6.2 ps |
 | Scan shift mode | 200 MHz | met | met |
 | Pair-hop cycles, sustained workload, two lanes | 5,500 | 5,295 | 5,295 |
-| Port budgets (`fs_*` 580 ps, `job_*` 400 ps) | as locked | met, port skew 6.6 ps | met, 6.4 ps |
-| Static IR drop, each rail | 3% | 2.69% | 2.67% |
-| SLVT share of cells | 28% | 9.6% | 17.9% |
+| Port budgets (`fs_*` 580 ps, `job_*` 400 ps) | as locked | met, port skew 7.8 ps | met, 6.1 ps |
+| Static IR drop, fed at the top's Pad straps 21.6 um apart | 3% per rail, of which the block takes 1.5% | 1.35% (VDD), 1.34% (VSS) | 1.34%, 1.33% |
+| IR drop left to the top | 1.5% or more per rail | 1.65%, 1.66% | 1.66%, 1.67% |
+| Spare cells | about 36 to 40 clusters, every register within about 20 um | 41 clusters of 16 cells, farthest register 18.69 um | 41, 18.75 um |
+| Abstract | M1 to M8 blocked, M9 open between the supply straps | abstract check passed | passed |
+| SLVT share of cells | 28% | 7.9% | 8.3% |
 | Routing layers | M1 to M7 | M2 to M7 used | M2 to M7 used |
-| Utilization of the scan netlist | 49% at freeze, near 53% for B | 48.97% | 49.04% |
+| Utilization of the scan netlist, spares not counted | 49% at freeze, near 53% for B | 48.97% (49.22% with spares) | 49.04% (49.29%) |
 | Die area, fixed at freeze | 36,680 um2 | 36,679.75 um2 (225.666 x 162.540 um, 1.39:1) | identical |
-| Pins of B against A | equal | reference | 354 of 354 equal |
+| Pins of B against A, signal and supply | equal | reference | 352 signal and 2 supply pins equal |
 | Synthesized cells | 47,000 estimated, 141,000 allowed | 91,230 | 90,975 |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
 | Coverage, lines and branches | 90% | 98.3%, 96.6% | 98.5%, 96.7% |
 | Mutants caught, all and control | 85%, 70% | 90%, 90% | 90%, 90% |
-| Timing views against flat timing, every port | 2 ps | 0.66 ps | 0.60 ps |
-| Power at the workload, TT | | 156.3 mW | 157.1 mW |
+| Timing views against flat timing, every port | 2 ps | 0.59 ps | 0.62 ps |
+| Power at the workload, TT | | 156.6 mW | 156.2 mW |
 
 ## Status
 
-Release 1.0 (commit 45a0c68) is signed off. From a clean clone with an
-empty build folder, `make signoff` built both revisions to GDS, revision B in
-revision A's frozen outline, and ended `BLOCK PASS: 15 of 15 steps passed`
-in 123 minutes. Revision A's whole run gave
-`SIGNOFF PASS upmixer-a: 29 passed` and revision B's
-`SIGNOFF PASS upmixer-b: 30 passed`, with `frozen` (ports, pins, pin order and
+Release 1.1 (commit 6c898c8) is signed off. From a clean clone placed beside
+the locked limits, with an empty build folder, `make signoff` built both
+revisions to GDS, revision B in revision A's frozen outline, and ended
+`BLOCK PASS: 19 of 19 steps passed` in 105 minutes. Revision A's whole
+run gave `SIGNOFF PASS upmixer-a: 30 passed` and revision B's `SIGNOFF PASS upmixer-b: 31 passed`,
+with `lock` judged and passed in both and `frozen` (ports, pins, pin order and
 outline) among revision B's checks. The project's own checks passed on both
 final layouts: the scan shift through all 16 chains, the four-state reset of
 the final netlist, the SLVT share, the outline aspect, the timing views
-against flat timing, and revision B's pins against revision A's. The locked
-limits have nothing to compare in a clone outside the project's working area,
-so that run's `lock` check was not applicable; `signoff lock` in the working
-checkout passed. CI (`bash .ci/run`) passed on a fresh clone of commit 45a0c68
-with an empty `HOME` in 14 minutes. The RTL was frozen at commit b43ddb9,
-with the core outline fixed at 221.35 x 158.22 um. The run records in `runs/`
-give the details, and the physical integration data (pins, supplies, layers,
-clock latency, budgets, IR drop share, scan chains) is in the integration
-notes, section Physical integration.
+against flat timing, the floorplan check with the spare clusters, the
+abstract against the GDS, and revision B's signal and supply pins against
+revision A's.
+
+Release 1.1 changed the base layers of both revisions and nothing else: the
+RTL, testbench, constraints, outline and signal pins are release 1.0's. The
+top feeds the block only where its Pad straps cross the M9 supply straps, at
+most 21.6 um apart, and sign-off now feeds the drop analysis at those points.
+Release 1.0's grid gave 5.35% there, so M8 became dense, the register files
+got their own M5 and M7, and the row ends beside the macros got M5 straps
+(run record Supply grid for the top's feed). Each revision holds 41 spare
+clusters (run record Spare cells in the base layers), and the abstract opens
+M9 between the supply straps. The run records in `runs/` give the details,
+and the physical integration data (pins, supplies and the feed the top must
+provide, layers and M9 tracks, clock latency, budgets, IR drop share, spare
+cells, scan chains) is in the integration notes, section Physical
+integration. CI (`bash .ci/run`) passed on a fresh clone of commit 6c898c8
+with an empty `HOME` in 13 minutes.
 
 Open items (the first two are the project's own rows in `signoff/pending`,
 each with its figure):
@@ -81,7 +93,12 @@ each with its figure):
 * The macros have typical timing views only, so paths through them, their
   power and the IR drop are estimates with a 10% derate. LVS on ASAP7 traces
   metal to the cells' pins and extracts no device, the macros have no
-  layout, and DRC runs on the windows that sign-off samples (79 of 391).
+  layout, and DRC runs on the windows that sign-off samples.
+* No top has been built on the new abstract, so V9 vias onto the straps and
+  top wiring on M9 are untried, and no metal-only change has been made with
+  the spare cells.
+* The drop's worst feed phase comes from a scan over one pitch in steps,
+  on the layout before the spare cells were added.
 * Five mutants survive within the bars: three change only a hold path or a
   read in the first cycle of reset that no port can see, and two are
   equivalent. The analysis is in Own verification checks, section Surviving
@@ -100,9 +117,12 @@ any clone.
 | `rev-a` | b39baea | revision A signed off |
 | `rev-b` | 4858c95 | revision B signed off in revision A's outline |
 | `1.0` | 45a0c68 | release 1.0: both revisions signed off from one `make signoff` on a clean clone |
+| `1.1` | 6c898c8 | release 1.1: new base layers for integration (drop budget at the top's feed, spare cells, abstract open on M9) |
 
 Revision A rebuilds from its tag to identical layout files and its recorded
-figures (run record Release points and revision A from its tag).
+figures (run record Release points and revision A from its tag), and release
+1.0 rebuilds from its commit to the same layout files for both revisions
+(run record Release 1.1 from a clean clone).
 
 ## Building and testing
 
@@ -115,6 +135,8 @@ figures (run record Release points and revision A from its tag).
 | `make views` | hand-off views of both revisions in `build/views/revision_a` and `revision_b` |
 | `make signoff` | both revisions to GDS, their views, a whole sign-off run of each, and the own checks on each final layout, ending with a summary of every verdict |
 | `make scan-check`, `xprop-check`, `targets-check`, `pins-check`, `views-check` | the project's own checks beside sign-off, one at a time |
+| `make check`, `abstract-check`, `abstract-selftest` | floorplan check with the spare clusters; the abstract against its GDS, and that check on two spoiled abstracts |
+| `make ir-split` | the static drop of a final layout split by layer, with a sign-off run's instance power |
 | `make tags` | the release tags of `runs/releases.csv` |
 | `bash .ci/run` | what CI runs on every landing |
 
