@@ -3,8 +3,8 @@ Release 1.1 from a clean clone
 ====================================
 
 Release 1.1 is commit ``6c898c8698c155634bb7be790ed6c58f98fecbf0``. It was
-cloned fresh into a folder beside the locked limits, so that they lie at
-``../shared/lock`` from the clone's root, given an empty build folder, and
+cloned fresh into a folder beside the project's locked limits, where sign-off's
+lock check looks for them, given an empty build folder, and
 built and signed off there by one command::
 
     make signoff THREADS=12 SIGNOFF_JOBS=4
