@@ -34,6 +34,13 @@ def fail(message):
     sys.exit(1)
 
 
+def def_units(def_path):
+    found = re.search(r"UNITS DISTANCE MICRONS (\d+)", open(def_path).read())
+    if not found:
+        fail(f"{def_path} gives no distance units")
+    return int(found.group(1))
+
+
 def straps(def_path, net, layer):
     """Centre line and extent of each stripe of a net on a layer, in DEF units."""
     text = open(def_path).read()
@@ -56,8 +63,9 @@ def straps(def_path, net, layer):
     return found
 
 
-def feed_points(def_path, net, first, pitch, units):
+def feed_points(def_path, net, first, pitch):
     """Feed squares of a strap's width on each vertical M9 strap, at first + k * pitch (um)."""
+    units = def_units(def_path)
     boxes = []
     for width, x0, y0, x1, y1 in straps(def_path, net, "M9"):
         if x0 != x1:
@@ -127,8 +135,7 @@ def main():
             fail(f"no M9 strap of {args.net} in {args.layout}")
         print(f"{args.net}: fed along the whole length of its {len(boxes)} M9 straps")
     else:
-        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.layout).read()).group(1))
-        boxes = feed_points(args.layout, args.net, float(args.feed), args.pitch, units)
+        boxes = feed_points(args.layout, args.net, float(args.feed), args.pitch)
         print(f"{args.net}: {len(boxes)} feed points at y = {args.feed} + k * {args.pitch} um")
     with open(feed, "w") as points:
         for box in boxes:

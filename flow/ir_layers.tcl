@@ -24,7 +24,7 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 # specification's power added to each macro
 set instances {}
 foreach inst [$block getInsts] {
-    dict set instances [string map {\\ {}} [$inst getName]] [$inst getName]
+    dict set instances [string map {\\ {}} [$inst getName]] $inst
 }
 set table [open $::env(IR_POWER)]
 gets $table
@@ -35,7 +35,7 @@ while {[gets $table line] >= 0} {
         incr missing
         continue
     }
-    set inst [$block findInst [dict get $instances $name]]
+    set inst [dict get $instances $name]
     if {[[$inst getMaster] isBlock]} {
         set total [expr {$total + $::env(IR_MACRO_MW) * 1e-3}]
     }
