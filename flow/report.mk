@@ -11,13 +11,16 @@ clock-report:
 	$(call view_session,clock_report_fast,flow/clock_report.tcl,VIEW_CORNER=fast SPEF=$(SPEF) REPORT=$(BUILD)/8_finish_clock_fast.rpt)
 
 # Static drop split by layer and via level, on a final layout, with the instance power of a sign-off
-# run (POWER_RUN) and its feed points (first row of each net, as in the revision's [power] sources, or
-# 'straps' for a supply along the whole length of every M9 strap). The sign-off solver's resistances
+# run (POWER_RUN) and its feed points (first row of each net, read from the revision's [power] sources,
+# or 'straps' for a supply along the whole length of every M9 strap). The sign-off solver's resistances
 # are taken; the layout tool's own solver read another drop on the same layout (tools/README.rst), so the
 # split runs in OpenROAD, which reads the layout as DEF.
 POWER_RUN ?= build/signoff/upmixer-a
-FEED_VDD ?= 22.156
-FEED_VSS ?= 23.9
+FEED_CONFIG ?= signoff/revision_a.toml
+first_feed = $(or $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"][sys.argv[2]][0][2])' \
+	$(FEED_CONFIG) $(1)),$(error no [power] sources of $(1) in $(FEED_CONFIG)))
+FEED_VDD ?= $(call first_feed,VDD)
+FEED_VSS ?= $(call first_feed,VSS)
 IR_JOBS ?= 6
 IR_SPLIT := python3 flow/ir_layers.py --layout $(BUILD)/8_finish.def --power $(POWER_RUN)/power/instances.tsv \
 	--jobs $(IR_JOBS) --tool "openroad -exit -no_init -no_splash -threads 1"
