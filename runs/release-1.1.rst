@@ -145,6 +145,28 @@ rules grew with the denser grid was not measured. Each figure below equals the r
 checkout's runs from which the README's and the integration notes' figures
 were taken.
 
+Runs before the release
+=======================
+
+Two runs in the working checkout decided what went into the release commit.
+After ``make signoff`` had built both revisions with the new grid and the
+spare cells, a sign-off run of every check that reads the layout (revision A
+also with ``gatesim`` and ``drc``) passed all but one: ``electrical`` failed
+on revision A with one scan enable pin over its slew limit at SS::
+
+    fail slew/func/SS: 1 pins over; worst u_fft.u_sequencer.header_valid$_SDFF_PP0_/SE 0.3205 ns (at most 0.32)
+
+The routing stage's repair on the global routes then found nothing to do,
+at a slew margin of 5% and of 15%, because the scan enable tree is constant
+under the case analysis and its slews are not computed. With the case lifted
+for that repair (``flow/route.tcl``), it buffered two nets, and
+``electrical`` and ``slack`` passed on revision A (setup +33.0 ps, hold
++7.2 ps). ``gatesim`` (22 of 22) and ``drc`` had passed on the layout before
+that change, which differs from the released one by those two buffers and
+their wiring. Both revisions were then built again, their views committed,
+and a run of the same checks with ``--record`` on each wrote the figures of
+``runs/signoff.csv`` that the release run's ``record`` check compared.
+
 Figures
 =======
 
