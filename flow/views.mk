@@ -9,34 +9,51 @@ RUN_a := main
 RUN_b := revb
 REVISION_a := A
 REVISION_b := B
+
+# The metal-fix revisions of release 1.2, whose final files are their metal-fix stage's
+LAYOUT_a1 := build/reva1/src/build/flow/reva1
+LAYOUT_b1 := build/revb1/src/build/flow/revb1
+RUN_a1 := reva1
+RUN_b1 := revb1
+REVISION_a1 := A1
+REVISION_b1 := B1
+FINAL_a1 := 9_fix
+FINAL_b1 := 9_fix
+FINAL_SCRIPT_a1 := eco/metal_fix.tcl
+FINAL_SCRIPT_b1 := eco/metal_fix.tcl
+REVISIONS := a b a1 b1
+final = $(or $(FINAL_$(1)),8_finish)
 VIEW_SCRIPTS := flow/views.mk flow/views.tcl flow/view_reference.tcl flow/views.py flow/settings.tcl \
 	tools/session.tcl tools/views.mk tools/tools.mk constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl $(MACRO_LIBS_FAST)
 
-.PHONY: views views-update views-check views-selftest liberty-check liberty-check-a liberty-check-b \
-	abstract-check abstract-check-a abstract-check-b abstract-selftest
+.PHONY: views views-update views-check views-selftest liberty-check $(addprefix liberty-check-,$(REVISIONS)) \
+	abstract-check $(addprefix abstract-check-,$(REVISIONS)) abstract-selftest
 
 # The abstract leaves M9 to the top between the supply straps, which are the block's pins there, and
 # blocks every layer below it over the whole die.
 ABSTRACT_BLOCKED := M1 M2 M3 M4 M5 M6 M7 M8
 ABSTRACT_OPEN := M9
 
-MANIFESTS := $(VIEWS_OUT)/revision_a/MANIFEST $(VIEWS_OUT)/revision_b/MANIFEST
+MANIFESTS := $(foreach revision,$(REVISIONS),$(VIEWS_OUT)/revision_$(revision)/MANIFEST)
 views: $(MANIFESTS)
+
+# One revision's views, named by VIEWS_REVISION
+views-one: $(VIEWS_OUT)/revision_$(VIEWS_REVISION)/MANIFEST
 
 # The layouts are only read here. Their files are hashed rather than made prerequisites, so that a
 # changed flow script never reroutes a revision from this target.
 $(MANIFESTS:MANIFEST=views.inputs): $(VIEWS_OUT)/revision_%/views.inputs: FORCE $(MACRO_LIBS_FAST)
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(foreach type,odb spef v gds,$(LAYOUT_$*)/8_finish.$(type)) $(VIEW_SCRIPTS) -- \
+	@$(STAMP) $@ $(foreach type,odb spef v gds,$(LAYOUT_$*)/$(call final,$*).$(type)) $(VIEW_SCRIPTS) -- \
 		"PLATFORM_DIR=$(PLATFORM_DIR)" "LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)"
 
 # Plain SDC of one mode, which must time the layout as its source does
 define view_constraints
-	$(call view_session,views_reference_$(2),flow/view_reference.tcl,VIEW_LAYOUT=$(LAYOUT_$(1)) \
+	$(call view_session,views_reference_$(2),flow/view_reference.tcl,VIEW_LAYOUT=$(LAYOUT_$(1)) VIEW_FINAL=$(call final,$(1)) \
 		VIEW_SDC=constraints/$(2).sdc VIEW_REFERENCE=$(BUILD)/reference_$(2).txt VIEW_SLACK=$(BUILD)/slack_$(2).txt)
 	python3 flow/views.py sdc --source constraints/$(2).sdc --reference $(BUILD)/reference_$(2).txt \
 		--run $(RUN_$(1)) --out $(BUILD)/upmixer_$(2).sdc
-	$(call view_session,views_plain_$(2),flow/view_reference.tcl,VIEW_LAYOUT=$(LAYOUT_$(1)) \
+	$(call view_session,views_plain_$(2),flow/view_reference.tcl,VIEW_LAYOUT=$(LAYOUT_$(1)) VIEW_FINAL=$(call final,$(1)) \
 		VIEW_SDC=$(BUILD)/upmixer_$(2).sdc VIEW_DRIVERS=constraints/$(2).sdc VIEW_SLACK=$(BUILD)/slack_$(2)_plain.txt)
 	python3 flow/views.py same $(BUILD)/slack_$(2).txt $(BUILD)/slack_$(2)_plain.txt
 endef
@@ -46,18 +63,18 @@ $(MANIFESTS): $(VIEWS_OUT)/revision_%/MANIFEST: $(VIEWS_OUT)/revision_%/views.in
 	rm -f $@
 	$(call view_constraints,$*,func)
 	$(call view_constraints,$*,shift)
-	$(call view_session,views_slow,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_CORNER=slow)
-	$(call view_session,views_typical,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_CORNER=typical)
+	$(call view_session,views_slow,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_FINAL=$(call final,$*) VIEW_CORNER=slow)
+	$(call view_session,views_typical,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_FINAL=$(call final,$*) VIEW_CORNER=typical)
 	python3 flow/views.py abstract --source $(@D)/upmixer_blocked.lef --blocked $(ABSTRACT_BLOCKED) \
 		--open $(ABSTRACT_OPEN) --out $(@D)/upmixer.lef
-	$(call view_session,views_fast,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_CORNER=fast)
+	$(call view_session,views_fast,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_FINAL=$(call final,$*) VIEW_CORNER=fast)
 	python3 flow/views.py collect --layout $(LAYOUT_$*) --run $(RUN_$*) --revision $(REVISION_$*) \
-		--tool $(PNR_TOOL) --out $(@D)
+		--final $(call final,$*) --stage-script $(or $(FINAL_SCRIPT_$*),flow/finish.tcl) --tool $(PNR_TOOL) --out $(@D)
 
 # Committed copies of the abstract, the timing views and the constraints, which sign-off compares
 # with the built ones
 views-update: views
-	for revision in a b; do \
+	for revision in $(REVISIONS); do \
 		mkdir -p views/revision_$$revision; \
 		cp $(foreach name,upmixer.lef upmixer_*.lib upmixer_*.sdc,$(VIEWS_OUT)/revision_$$revision/$(name)) \
 			views/revision_$$revision/ || exit 1; \
@@ -75,21 +92,20 @@ endef
 
 define liberty_corner
 	$(call view_session,liberty_flat_$(2),tests/checks/liberty_ports.tcl,LIBERTY_SIDE=flat VIEW_CORNER=$(2) \
-		VIEW_LAYOUT=$(LAYOUT_$(1)) LIBERTY_REPORT=$(BUILD)/flat_$(2).txt)
+		VIEW_LAYOUT=$(LAYOUT_$(1)) VIEW_FINAL=$(call final,$(1)) LIBERTY_REPORT=$(BUILD)/flat_$(2).txt)
 	$(LIBERTY_PORTS) constraints --sdc $(VIEWS_OUT)/revision_$(1)/upmixer_func.sdc --drivers constraints/func.sdc \
 		--flat $(BUILD)/flat_$(2).txt --out $(BUILD)/wrapper_$(2).sdc
 	$(call liberty_view,liberty_view_$(2),$(2),$(VIEWS_OUT)/revision_$(1)/upmixer_$(2).lib,revision_$(1),$(BUILD)/view_$(2).txt)
 endef
 
-views-check: liberty-check-a liberty-check-b abstract-check-a abstract-check-b
+views-check: $(addprefix liberty-check-,$(REVISIONS)) $(addprefix abstract-check-,$(REVISIONS))
 
-# One revision's check, named by LIBERTY_REVISION (a or b)
-liberty-check: $(addprefix liberty-check-,$(filter a b,$(LIBERTY_REVISION)))
-	@$(if $(filter a b,$(LIBERTY_REVISION)),:,echo "LIBERTY FAIL LIBERTY_REVISION must be a or b"; exit 1)
+# One revision's check, named by LIBERTY_REVISION
+liberty-check: $(addprefix liberty-check-,$(filter $(REVISIONS),$(LIBERTY_REVISION)))
+	@$(if $(filter $(REVISIONS),$(LIBERTY_REVISION)),:,echo "LIBERTY FAIL LIBERTY_REVISION must be one of $(REVISIONS)"; exit 1)
 
-liberty-check-a: BUILD = $(CHECK_OUT)/revision_a
-liberty-check-b: BUILD = $(CHECK_OUT)/revision_b
-liberty-check-a liberty-check-b: liberty-check-%: $(VIEWS_OUT)/revision_%/MANIFEST
+$(addprefix liberty-check-,$(REVISIONS)): BUILD = $(CHECK_OUT)/revision_$*
+$(addprefix liberty-check-,$(REVISIONS)): liberty-check-%: $(VIEWS_OUT)/revision_%/MANIFEST
 	@mkdir -p $(BUILD)
 	rm -f $(BUILD)/*.txt
 	$(LIBERTY_PORTS) wrapper $(VIEWS_OUT)/revision_$*/upmixer_typical.lib $(BUILD)/wrapper.v
@@ -120,11 +136,11 @@ views-selftest: liberty-check-a
 ABSTRACT_CHECK = $(PYTHON_EXE) -B tests/checks/abstract_check.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	--blocked $(ABSTRACT_BLOCKED) --open $(ABSTRACT_OPEN) --connect M9 V8 M8
 
-# One revision's check, named by ABSTRACT_REVISION (a or b)
-abstract-check: $(addprefix abstract-check-,$(filter a b,$(ABSTRACT_REVISION)))
-	@$(if $(filter a b,$(ABSTRACT_REVISION)),:,echo "ABSTRACT FAIL ABSTRACT_REVISION must be a or b"; exit 1)
+# One revision's check, named by ABSTRACT_REVISION
+abstract-check: $(addprefix abstract-check-,$(filter $(REVISIONS),$(ABSTRACT_REVISION)))
+	@$(if $(filter $(REVISIONS),$(ABSTRACT_REVISION)),:,echo "ABSTRACT FAIL ABSTRACT_REVISION must be one of $(REVISIONS)"; exit 1)
 
-abstract-check-a abstract-check-b: abstract-check-%: $(VIEWS_OUT)/revision_%/MANIFEST
+$(addprefix abstract-check-,$(REVISIONS)): abstract-check-%: $(VIEWS_OUT)/revision_%/MANIFEST
 	$(ABSTRACT_CHECK) --label "revision $(REVISION_$*)" --lef $(VIEWS_OUT)/revision_$*/upmixer.lef \
 		--gds $(VIEWS_OUT)/revision_$*/upmixer.gds
 

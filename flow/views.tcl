@@ -3,12 +3,13 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 set corner $::env(VIEW_CORNER)
 set layout $::env(VIEW_LAYOUT)
+set final [expr {[info exists ::env(VIEW_FINAL)] ? $::env(VIEW_FINAL) : "8_finish"}]
 
-read_db $layout/8_finish.odb
+read_db $layout/$final.odb
 # The views' constraints leave out the port drivers, which would otherwise be counted into every arc.
 read_sdc $::env(BUILD)/upmixer_func.sdc
 layout_settings
-read_spef $layout/8_finish.spef
+read_spef $layout/$final.spef
 
 write_timing_model -corner $corner -library_name upmixer_$corner $::env(BUILD)/upmixer_$corner.lib
 
