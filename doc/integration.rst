@@ -20,12 +20,17 @@ message on ``fs_out`` and then reports the job on ``job_done``.
   report. A command for a pair that is still outstanding is accepted and
   flagged with status bit 1 in the one report that follows.
 * The DMA stores the context words and tail of a result only after the job's
-  report has been accepted with status 0. Until then it keeps the pair's
-  previous context, so that a job run again after a reset or a failed hop
-  starts from the same state as the first time.
-* A report with status bit 0 marks a job whose message was cut short or too
+  report has been accepted with status bit 0 low. Until then it keeps the
+  pair's previous context, so that a job run again after a reset or a failed
+  hop starts from the same state as the first time.
+* Status bit 0 marks a failed hop, a job whose message was cut short or too
   long. Its result is complete on the link but its contents are not valid, and
   the DMA must drop them.
+* Status bit 1 marks a repeated command, a second command for the pair taken
+  before the edge at which the last beat of the job's result is accepted. The
+  result is valid, so a report with status 2 is stored like one with status
+  0, and one with status 3 is a failed hop. The repeated command is spent
+  with this report and does not carry over to the pair's next hop.
 * Reports may wait under back-pressure. The block keeps two, and while two
   wait it sends the next result only up to its last audio beat. Its tail
   beats follow once a report has been taken, so the scheduler must take a

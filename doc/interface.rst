@@ -116,22 +116,33 @@ job message on ``fs_in``. After the last beat of the job's result message has
 been accepted on ``fs_out``, the block reports the job on ``job_done``. Reports
 come in the order of completion, which is the order of the job messages.
 
-=================================  ==========================================
-Case                               Outcome
-=================================  ==========================================
-command for a pair with no job     accepted, pair marked commanded
-pending
-command for a pair already         accepted, the job's report carries status
-commanded and not yet reported     bit 1, and one report follows
-job message for a commanded pair   the job runs, then one report
-job message for a pair not         consumed to its last beat, no job, no
-commanded                          result, the error counter counts it
-job message cut short or too long  the job runs on what arrived (the rest of
-                                   its memories keep older data), its result
-                                   is sent in full, its report has status bit 0,
-                                   and the error counter does not count it
-message of an unknown type         consumed to its last beat, counted
-=================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - command for a pair with no job pending
+     - accepted, pair marked commanded
+   * - command for a pair already commanded, accepted before the edge at
+       which the last beat of its job's result is accepted
+     - accepted, the job's report carries status bit 1, and one report
+       follows
+   * - command for a pair on the edge at which the last beat of its job's
+       result is accepted, or later
+     - accepted, the pair is marked commanded for its next job message, and
+       the finishing job's report does not count it
+   * - job message for a commanded pair
+     - the job runs, then one report
+   * - job message for a pair not commanded
+     - consumed to its last beat, no job, no result, the error counter
+       counts it
+   * - job message cut short or too long
+     - the job runs on what arrived (the rest of its memories keep older
+       data), its result is sent in full, its report has status bit 0, and
+       the error counter does not count it
+   * - message of an unknown type
+     - consumed to its last beat, counted
 
 The frame store and scheduler must treat a report with status bit 0 as a
 failed hop: the result's context and tail are not stored, and the pair keeps
@@ -139,6 +150,25 @@ its previous context.
 
 The block keeps a command for every pair, so all 256 pairs can be commanded
 at once, ahead of their job messages.
+
+A job header is judged once, at the edge at which the block takes it up
+(edge E below), and not when its beat is accepted on ``fs_in``. With the
+block idle, E is the fourth edge after the one that accepted the header beat.
+E comes later while the message before it is still being taken in, and while
+a configuration read is answered, because every message then waits at its
+header until the last beat of the answer has entered the output FIFO. The
+header counts as commanded when both of these hold at edge E - 2:
+
+* A command for its pair has been accepted on ``job_cmd`` at that edge or
+  before, and no report has spent it as a repeated command.
+* Every earlier job of the pair has had the last beat of its result accepted
+  on ``fs_out`` before that edge.
+
+A command accepted up to two edges after the header beat therefore always
+counts, and so does one accepted while the header waits, up to edge E - 2. A
+command at edge E - 1 or later comes too late. The message is then consumed as
+one for a pair not commanded, and the command stays for the pair's next job
+message.
 
 The block keeps up to two reports that ``job_done_ready`` has not taken. A
 report waits from the cycle in which the last beat of its result is accepted.
@@ -183,6 +213,15 @@ values and the error counter to zero. It leaves the window memory and the other
 memories as they were. The first cycle after the internal reset releases is a
 normal cycle in which a beat, a command or a report may move.
 
+A reset also clears the hop count and the cycle count of the completion
+stamp. The synchronizer of ``ref_tick`` keeps running through reset, and a
+tick that is already high when the internal reset releases is not counted, so
+the hop count first rises with the next tick that rises after the reset. Until
+then a stamp reads hop count 0, and its cycle field gives the cycles since the
+internal reset released, divided by 64. For example, a job whose last result
+beat is accepted 6,430 cycles after the reset, with no tick since, is stamped
+0x00000064.
+
 Configuration registers
 =======================
 
@@ -211,3 +250,26 @@ Reset values of the curves: ``pl[i] = min(1023, 64 i)``,
 
 Other addresses read as zero and ignore writes. The window memory has no reset
 value: it must be written after power-up before the first job.
+
+Erratum of release 1.1
+======================
+
+In revisions A and B of release 1.1 (capability version field 1) the cycle
+field of ``job_done_stamp`` counts units of 64 cycles, and its counter
+saturates 4,194,303 cycles (3.73 ms) after the tick, where the field reads
+0xFFFF. A hop is 256 samples, so at 96 kHz the field covers the whole hop, but
+at 48 kHz and 44.1 kHz a job that finishes in the last part of a hop (after
+70% and 64% of it) reads 0xFFFF. Revisions A1 and B1 of release 1.2 count
+units of 256 cycles and read version field 3.
+
+=========  ========  ===================  ====================
+Rate       Hop (ms)  Hop in units of 64   Hop in units of 256
+                     cycles               cycles
+=========  ========  ===================  ====================
+96 kHz     2.67      46,875               11,718
+48 kHz     5.33      93,750               23,437
+44.1 kHz   5.80      102,040              25,510
+=========  ========  ===================  ====================
+
+The hop lengths in units are taken at 1.125 GHz. The field holds at most
+65,535 units.
