@@ -13,7 +13,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
 	cp $(BUILD)/1_synth/1_synth.v $@
 
 # One layout stage: reads the previous stage's database, writes STAGE.odb and STAGE.def.
-# A third argument gives the stage more environment.
+# A third argument gives the stage more environment, and STAGE_ENTRY another entry script.
 # --no-guess stops a stage at a constraint that matches nothing or a setting that is guessed. Let pass:
 # STA-1122, the kit's fast RVT library times XOR and XNOR cells by other arcs than the slow one,
 # STA-9764, the synchronizers' first stages, which place.tcl checks itself, and
@@ -23,7 +23,7 @@ define pnr
 	@mkdir -p $(BUILD)/logs
 	BUILD=$(BUILD) STAGE=$(1) STAGE_SCRIPT=$(2) $(3) $(PNR_TOOL) -exit -no_init -threads $(THREADS) \
 		--no-guess --allow STA-1122,STA-9764,STA-1556,DRT-9890 --run-record $(BUILD)/logs/$(1).record.json \
-		-log $(BUILD)/logs/$(1).log tools/stage.tcl > /dev/null \
+		-log $(BUILD)/logs/$(1).log $(or $(STAGE_ENTRY),tools/stage.tcl) > /dev/null \
 		|| (grep -E 'ERROR|Error|^Check' $(BUILD)/logs/$(1).log | tail -20; exit 1)
 endef
 
