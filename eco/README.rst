@@ -180,3 +180,135 @@ Weaknesses
 * Per hop up to eight bins near the threshold are not checked against the
   floating-point flags.
 * Only two lanes run, as in revision A.
+
+Release 1.2: completion stamp
+=============================
+
+Revisions A1 and B1 are metal-only changes of the release 1.1 layouts of A and
+B. Their sources are copies of A's and B's trees with the stamp patches
+applied. A 2-bit prescaler, ``cycle_prescale``, clears with the cycle counter
+on reset and on the tick edge and lets the counter advance once in four
+cycles. The stamp unit becomes 256 cycles, so the field saturates 16,776,960
+cycles (14.9 ms) after the tick instead of 4,194,240 (3.73 ms), and a whole
+hop at 32 kHz fits. The capability word reads version 3. The specification
+(section Completion stamp) gives the field's exact value and the supported
+rates.
+
+Files
+-----
+
+=========================  ===============================================================
+File                       Contents
+=========================  ===============================================================
+``fix_rtl.patch``          ``umx_jobctl`` (prescaler and gated increment) and
+                           ``umx_config`` (version 3)
+``fix_model.patch``        ``completion_stamp`` in the model and its model test
+``fix_model_a1.patch``     ``VERSION`` and ``STAMP_UNIT``, the model notes and the
+``fix_model_b1.patch``     capability words in the model tests, whose lines differ
+                           between A and B
+``fix_tb.patch``           the testbench's stamp check in units of 256, the job control
+                           and configuration unit tests, the unit faults and their notes
+``fix_tb_a1.patch``        the testbench's capability check (version 3) and the
+``fix_tb_b1.patch``        testbench notes, which differ between A and B
+``fix_doc.patch``          the specification (section Completion stamp) and the
+                           interface (stamp pin, capability register, version field,
+                           stamp after a reset)
+``fix.sh``                 builds tree A1 or B1
+``fix_tree.mk``            make targets ``reva1``, ``revb1``, ``fix-test`` and
+                           ``fix-bench``
+=========================  ===============================================================
+
+The ``umx_config`` hunk has the same lines in both trees, so one patch serves
+both.
+
+Building the trees
+------------------
+
+``sh eco/fix.sh a1`` copies the repository's sources (the list of
+``apply.sh`` and ``eco``) into ``build/reva1/src``. ``sh eco/fix.sh b1``
+copies revision B's tree (``build/revb/src``, built by ``apply.sh``) and the
+repository's ``eco`` into ``build/revb1/src``. It applies every
+``fix_NAME.patch`` in ``eco``, each followed by the tree's own
+``fix_NAME_a1.patch`` or ``fix_NAME_b1.patch`` where there is one. Patches go
+in without fuzz, so that a hunk never lands on lines it was not written for,
+and a patch that does not apply stops the script. A revision B tree built before
+the interface gained its paragraph on the stamp after a reset fails
+``fix_doc.patch`` this way. ``make revb1`` depends on revision B's tree, so
+it rebuilds that tree first. A third argument names another base tree.
+
+The patched model then regenerates the cases. They must equal the base
+tree's except for the version field of each capability word read (2 words in
+A1, 3 in B1). A base tree with one beat of the ``tones`` case changed failed
+this comparison. The tree's own ``build`` folder is kept, and the repository's
+neighbours are linked beside the tree as for revision B.
+
+Stamp test
+----------
+
+The job control unit test runs one hop of 32 kHz length (9,000,000 cycles from
+tick to tick) and then 16.8 M cycles after the next tick. Reports are made in
+windows of 2,000 or 3,000 cycles: early in the hop, past 4,194,240 cycles, at
+the end of the hop, after the next tick, just before saturation, across it
+(some reports at 0xFFFF and some below), well past it (all at 0xFFFF) and after
+the tick that follows. Every stamp must equal the model's
+``min(floor(n / 256), 0xFFFF)`` exactly, with the tick taken three edges after
+the pin as before. A window with fewer than 20 reports fails. The fault that
+removes the saturation guard now edits the gated guard, and a new fault leaves
+the prescaler uncleared by the tick.
+
+On a scratch copy of release 1.1's RTL the patched tests failed:
+
+=========================================  ==============================================
+Window or test                             Failing lines
+=========================================  ==============================================
+traffic with ticks                         ``ERROR report 0f 00 00010001, expected
+                                           03c00010000 at cycle 142``
+past 4,194,240 cycles                      ``ERROR report 0f 10 0002ffff, expected
+                                           03e0002419c at cycle 4374242``
+just before saturation                     ``ERROR report 0e 10 0003ffff, expected
+                                           03a0003ffe3 at cycle 25844247``
+``jobctl``                                 ``FAIL jobctl: 3033 errors``
+``config``                                 ``ERROR answer beat 0 ...12a, expected
+                                           ...32a at cycle 24``
+testbench (``--only bench``, new cases)    0 of 11 items, ``capability word ...12a:
+                                           expected version 3`` and ``report 0 stamp
+                                           00040012: cycle part 18, expected 4 to 4``
+=========================================  ==============================================
+
+In the long hop every report failed (131 of 131 past 4,194,240 cycles, 132 of
+132 at the end of the hop), and so did every one that the new unit had not
+yet saturated. Release 1.1 reads 0xFFFF there as well.
+
+Results
+-------
+
+All runs were made on the trees built by ``fix.sh`` from the patches as
+they stand, with Verilator 5.046, at most four threads.
+
+=========================================  =================================  ==========  ==========
+Run                                        Result                             A1          B1
+=========================================  =================================  ==========  ==========
+``python3 -m pytest tests/test_model.py``  all pass (18 in A1, 21 in B1)      27 s        33 s
+``tests/unit/io/run.sh``                   all seven pass, ``jobctl`` with    106 s       95 s
+                                           3,304 reports, 187 saturated
+``tests/unit/io/faults.sh``                21 faults, every one caught        404 s       403 s
+``signoff run ... --only design,bench``    design 14 of 14, bench 14 of 14    34 s        35 s
+                                           (A1) and 15 of 15 (B1)
+=========================================  =================================  ==========  ==========
+
+The bench ran from each tree's root, with ``-D revision=b`` for B1, and gives
+``pair_hop_cycles`` 5,295 in both, as before.
+
+Not run and weaknesses
+----------------------
+
+* Only Verilator ran. The four-state simulator did not run these tests.
+* The job control test takes 30 to 45 s, most of it in the 26 M cycles of
+  the long hop and the wait for saturation.
+* The testbench's stamp check allows a window of a few cycles around each
+  report, and its ticks come every few thousand cycles, so its stamps stay
+  small. Only the unit test reaches long hops and saturation.
+* A prescaler that enables the counter one cycle early (at 2 instead of 3)
+  changes about one stamp in 256. The job control test caught it with 18
+  errors, 14 of them in the traffic with ticks, so the catch rests on the
+  random report times, and the fault is not in ``faults.sh``.
