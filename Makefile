@@ -47,6 +47,7 @@ include tests/checks.mk
 include flow/views.mk
 include flow/report.mk
 -include eco/revb.mk
+-include eco/fix_tree.mk
 
 $(VIEWS)/%_fast.lib: $(NLDM)/%.lib
 	@mkdir -p $(VIEWS)
@@ -149,3 +150,6 @@ tags:
 
 clean:
 	rm -rf $(BUILD)
+
+# The metal-fix stage of release 1.2, which reads the stage inputs defined above
+-include eco/fix.mk
