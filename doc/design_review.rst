@@ -5,10 +5,12 @@ Design review
 The architecture was reviewed against the requirements before design work
 started, by working concrete cases through it, and again later by a second
 reading of the plan. The plan for release 1.1 (supply feed, spare cells and
-abstract) was reviewed the same way. Each finding below gives the failing
-case, its severity, what the design does about it and the test or run that
-covers it. Findings R1 to R12 come from the first review, S1 to S6 from the
-second and G1 to G9 from the review of release 1.1.
+abstract) was reviewed the same way, and so was the plan for release 1.2
+(the metal-only fix of the completion stamp's range). Each finding below
+gives the failing case, its severity, what the design does about it and the
+test or run that covers it. Findings R1 to R12 come from the first review,
+S1 to S6 from the second, G1 to G9 from the review of release 1.1 and H1 to
+H7 from the review of release 1.2.
 
 First review
 ============
@@ -258,3 +260,89 @@ Release 1.1 review
        track grid, 15 at 0.5 um width.
      - Integration notes, section Layers.
 
+Release 1.2 review
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A spare flop moved into a scan chain makes that chain one flop
+       longer, with one more inversion, than the chain file of the 1.1
+       placement says, so the scan check fails. A chain file that names the
+       spare fails the check's rule against spare flops in chains, and the
+       floorplan check fails a spare flop whose D has left its hold
+       inverter. Leaving the two flops out of the chains breaks full scan.
+     - serious
+     - The metal-fix stage writes its own chain file. The release 1.2 patch
+       lets the scan and floorplan checks accept the spare cells that the
+       change list names, and only those. The two flops join two different
+       chains of the shortest length.
+     - Scan shift through every chain of A1 and B1, and the floorplan check
+       on their final layouts, which fails on an unused spare flop placed in
+       a chain.
+   * - H2
+     - A and A1 return the same capability word, so software reads a stamp
+       of 31,250 units on A and 7,812 on A1 for a job finishing 1.78 ms
+       after the tick and cannot tell which unit applies.
+     - moderate
+     - The metal fix also raises the capability word's version field to 3,
+       the cheapest value above 1 (one more bit), and the interface gives
+       the stamp unit for each version.
+     - The configuration unit test and the testbench's capability read in
+       the A1 and B1 trees.
+   * - H3
+     - A test of one 32 kHz hop (9.0 M cycles) never reaches the new
+       saturation at 16,777,212 cycles, so the unit fault that removes the
+       saturation guard survives and the range margin is never exercised.
+     - moderate
+     - The job control unit test runs past 16.8 M cycles after a tick and
+       expects 0xFFFF, and the fault is planted on the patched guard.
+     - Job control unit test and the unit fault list in the A1 and B1
+       trees.
+   * - H4
+     - Revision B's testbench already has twelve runs, its limit, and a
+       32 kHz hop would take about 30 s of its 40 s budget. A failing test
+       kept in the 1.1 tree would change that tree outside the patch and
+       leave an open item that a revision meeting its own specification
+       could never clear.
+     - minor
+     - The stamp test is a unit test in the release 1.2 patch. It was run
+       once against 1.1's RTL, where it fails, and the run record keeps the
+       failure. The README and the interface list the fault as an erratum
+       of the 1.1 revisions.
+     - Run record of the change.
+   * - H5
+     - Taking the smaller of ``cs`` and the floor for a flagged bin silences
+       both surrounds for the whole first hop of every pair (all 256 bins
+       are flagged with ``cs = 0`` from a zero context), and in the
+       transient case (floor 300, every flagged ``cs`` at or below 144) it
+       changes no bin. The requirement's wording allows either reading.
+     - serious
+     - No floor change in release 1.2: B1 carries the stamp fix only. The
+       specification states that the floor replaces ``cs`` for a flagged
+       bin whether it lies above or below it, with the first hop of a pair
+       as the example, and leaves the reading to the requirement's owner.
+     - Specification, section Revision B; revision B's transient case is
+       unchanged.
+   * - H6
+     - Had the floor change stayed, the transient case would hold no
+       flagged bin with ``cs`` above the floor, so the comparator's true
+       branch would never run and the mutant without the floor would pass.
+     - moderate
+     - Moot once H5 took the change out.
+     - None needed.
+   * - H7
+     - One patch cannot apply to both trees where a hunk differs between
+       revision A's and revision B's file, and the tree script stops at the
+       first hunk that fails.
+     - minor
+     - Each tree takes the release 1.2 patches after its own, with a
+       separate patch for each tree where a hunk differs.
+     - Building both metal-fix trees in ``make signoff``.
