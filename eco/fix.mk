@@ -52,4 +52,25 @@ $(FIX_BUILD)/9_fix.odb: $(FIX_BUILD)/9_fix.inputs
 .PHONY: masks-check
 masks-check:
 	$(PYTHON_EXE) eco/compare_masks.py $(MASKS_BASE) $(MASKS_FIX) --threads 4 $(if $(MASKS_REPORT),--report $(MASKS_REPORT))
+
+# Scan and floorplan checks of a final layout, each seen failing on a spoiled copy of it: an unused spare
+# flop put into a chain, and one whose data input left its hold inverter
+FIX_SPOILED = $(BUILD)/spoiled
+FIX_SCAN_CHECK = python3 -B tests/scan/scan_check.py --models $(CELL_MODELS) --macros $(MACRO_MODELS) \
+	--simulator $(SIMULATE) --changes $(CHANGE_LIST)
+FIX_FLOORPLAN_CHECK = python3 -B flow/check_floorplan.py --scan-def $(or $(FIX_BASE),$(BUILD))/4_scan.def \
+	--plan $(or $(FIX_BASE),$(BUILD))/2_floorplan_plan.json --settings flow/settings.tcl \
+	--utilization $(CHECK_UTILIZATION) --changes $(CHANGE_LIST)
+
+.PHONY: fix-selftest
+fix-selftest: $(BUILD)/$(FINAL).def $(BUILD)/$(FINAL).v $(CHAINS_FILE) $(CHANGE_LIST)
+	python3 -B eco/spoil_fix.py --def $(BUILD)/$(FINAL).def --netlist $(BUILD)/$(FINAL).v --chains $(CHAINS_FILE) \
+		--changes $(CHANGE_LIST) --out $(FIX_SPOILED)
+	$(call expect_failure,unused spare flop in a chain,$(FIX_SCAN_CHECK) --netlist $(FIX_SPOILED)/chained.v \
+		--chains $(FIX_SPOILED)/chained_chains.txt --out $(FIX_SPOILED)/scan,spare flops in a chain)
+	$(call expect_failure,unused spare flop in a chain,$(FIX_FLOORPLAN_CHECK) --def $(FIX_SPOILED)/chained.def \
+		--report $(FIX_SPOILED)/chained_check.txt,FAIL chain [0-9]*: .* with 0 scan inputs)
+	$(call expect_failure,unused spare flop off its hold inverter,$(FIX_FLOORPLAN_CHECK) --def $(FIX_SPOILED)/unheld.def \
+		--report $(FIX_SPOILED)/unheld_check.txt,does not hold its value through)
+	@echo "SELFTEST PASS the scan and floorplan checks failed on an unused spare flop in a chain and off its hold loop"
 endif
