@@ -132,11 +132,13 @@ picture: $(BUILD)/8_finish.odb
 		openroad -exit -no_init -no_splash flow/picture.tcl >> $(BUILD)/logs/picture.log 2>&1
 	magick $(BUILD)/layout_plain.png -colors 64 PNG8:doc/layout.png
 
-# Both revisions to GDS, their views, one whole sign-off run each and the own checks on each final layout.
-# Ends with a summary of every verdict and fails when one fails.
+# Revisions A and B to GDS, their metal fixes A1 and B1, the views, one whole sign-off run each (two side by
+# side) and the own checks on each final layout. Ends with a summary of every verdict and fails when one fails.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 2
 signoff:
-	python3 flow/signoff_block.py --threads $(THREADS) --jobs $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+	python3 flow/signoff_block.py --threads $(THREADS) --jobs $(SIGNOFF_JOBS) --parallel $(SIGNOFF_PARALLEL) \
+		$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
 
 # Model tests and unit testbenches
 test:

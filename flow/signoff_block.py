@@ -85,7 +85,7 @@ class Step:
 
 
 def last_verdict(log):
-    words = ("SIGNOFF ", "SCAN ", "XPROP ", "SLVT ", "ASPECT ", "PINS ", "LIBERTY ", "make: ***")
+    words = ("SIGNOFF ", "SCAN ", "XPROP ", "SLVT ", "ASPECT ", "PINS ", "LIBERTY ", "MASKS ", "make: ***")
     lines = [line.strip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
     found = [line[:160] for line in lines if line.startswith(words)]
     return "; ".join(found[-2:]) if found else (lines or ["(empty log)"])[-1][:160]
@@ -174,6 +174,8 @@ def main():
         final_files = [f"build/flow/{run}/{final}.v", f"build/flow/{run}/{final}.def",
                        f"build/flow/{run}/{final}_chains.txt" if fixed else f"build/flow/{run}/5_place_chains.txt",
                        "design.json", "rtl", "tests/scan", "tests/xprop", "tests/checks", "tests/checks.mk", "tools/sim.mk"]
+        if fixed:
+            final_files.append(f"build/flow/{run}/{final}_changes.tsv")
         for check in ("scan-check-final", "xprop-check-final", "targets-check"):
             add(f"{check}-{name}", make + ["-C", tree, check, *settings], cwd=".",
                 inputs=[f"{tree}/{file}" for file in final_files], needs=[flow])
