@@ -29,3 +29,33 @@ upmixer-b,setup_slack_ns,0.024857
 upmixer-b,synth_cells,90975
 upmixer-b,timed_endpoints,63942
 upmixer-b,wire_length_um,623244
+upmixer-a1,bench_butterfly_lanes,2
+upmixer-a1,bench_pair_hop_cycles,5295
+upmixer-a1,cell_area_um2,14659.7
+upmixer-a1,core_area_um2,35021.4
+upmixer-a1,die_area_um2,36679.8
+upmixer-a1,excepted_endpoints,8
+upmixer-a1,exceptions,6
+upmixer-a1,hold_slack_ns,0.007175
+upmixer-a1,max_delays_ns,0.888
+upmixer-a1,period_ns,0.888
+upmixer-a1,power_mw,156.559
+upmixer-a1,setup_slack_ns,0.033039
+upmixer-a1,synth_cells,91135
+upmixer-a1,timed_endpoints,63744
+upmixer-a1,wire_length_um,618225
+upmixer-b1,bench_butterfly_lanes,2
+upmixer-b1,bench_pair_hop_cycles,5295
+upmixer-b1,cell_area_um2,14661.3
+upmixer-b1,core_area_um2,35021.4
+upmixer-b1,die_area_um2,36679.8
+upmixer-b1,excepted_endpoints,8
+upmixer-b1,exceptions,6
+upmixer-b1,hold_slack_ns,0.006196
+upmixer-b1,max_delays_ns,0.888
+upmixer-b1,period_ns,0.888
+upmixer-b1,power_mw,156.181
+upmixer-b1,setup_slack_ns,0.024857
+upmixer-b1,synth_cells,91406
+upmixer-b1,timed_endpoints,63942
+upmixer-b1,wire_length_um,623508

@@ -27,6 +27,16 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The metal-fix stage routes these 22 nets again, the eight new ones (eco_*) and those whose pins
+# moved, and no other:
+#   _000488_ _011028_ _015320_ _062070_ _085620_ _085621_ eco_capability_bit9 eco_count_bit0_gated_n
+#   eco_count_bit0_select eco_prescale_full_n eco_prescale_p0_next eco_prescale_p1_next
+#   eco_prescale_p1_same eco_scan_chain1 net3454 spare_00_d spare_00_low spare_00_q spare_01_d
+#   spare_01_low spare_01_q spare_11_low
+[[goal]]
+figure = "nets_rerouted"
+max = 22
+
 # Hand-off views, committed and rebuilt by make views from the repository root
 [[rebuilt]]
 committed = "views/revision_b1/*.lib"
