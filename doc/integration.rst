@@ -495,15 +495,88 @@ it and a change needs no clock work. To use it, the change moves ``D`` from
 ``spare_NN_d`` to the new next-state net, and ``spare_NN_d`` then carries the
 true output and ``QN`` its inverse. Note that the flop has no reset, like
 every scan flop of the kit, so a register that must reset takes the internal
-reset into its next-state logic. The spare flops are in none of the 16 scan
-chains, so a flop brought into use is not covered by the shift test. No
-change has been made with the spares yet, so this procedure is untested.
+reset into its next-state logic. The unused spare flops are in none of the
+16 scan chains. A flop brought into use joins a chain by metal, and the
+change's chain file gives the scan check the new order, as the metal fix of
+release 1.2 below does.
 
 The 656 spare cells take 69.3 um2, 0.50% of the scan netlist's cells. The
 utilization figure keeps its definition (the scan netlist's cell area before
 placement repair over the 28,210 um2 of core outside the macros) and does not
 count the spares: 48.97% in revision A and 49.04% in B, or 49.22% and 49.29%
 with them (floorplan check of each revision's final run).
+
+Metal fix of release 1.2
+------------------------
+
+Revisions A1 and B1 are revisions A and B of release 1.1 with one metal-only
+change, which lengthens the unit of the completion stamp's cycle field from
+64 to 256 cycles and raises the capability word's version field from 1 to 3.
+Cells, their places, the fill and every layer below M1 are those of release
+1.1, so a top built on A or B takes A1 or B1 without a change of floorplan,
+and the pins, abstract and clock tree are the same.
+
+With the 256-cycle unit the field reads ``floor(n / 256)`` for a job finishing
+``n`` cycles after the tick's rising edge was taken, up to 0xFFFF, which it
+reaches 16,776,960 cycles (14.9 ms) after the tick. Its resolution is 228 ns
+at 1.125 GHz. A hop of 256 samples then fits with room to spare at every
+supported rate:
+
+========  ========  ==============================
+Rate      Hop (ms)  Hop in stamp units (256 cycles)
+========  ========  ==============================
+96 kHz    2.67      11,718
+88.2 kHz  2.90      12,755
+48 kHz    5.33      23,437
+44.1 kHz  5.80      25,510
+32 kHz    8.00      35,156
+========  ========  ==============================
+
+Software tells the two units apart by the capability word (register 0x100),
+whose bits 15:8 read 1 on A and B (unit 64 cycles) and 3 on A1 and B1 (unit
+256 cycles). A1 reads 0x0000032A and B1 0x0000032B.
+
+The change takes its cells from the two spare clusters nearest the cycle
+counter, ``spare_00`` and ``spare_01`` beside the frame store macros, and one
+gate of ``spare_11`` for the capability word. The two flops form the
+prescaler (bit 0 in ``spare_01``, bit 1 in ``spare_00``). They clear on the
+counter's own clear (reset or tick edge) and their terminal count enables the
+counter's increment where bit 0 enters the carry and saturation logic of the
+upper bits, and through an XOR where bit 0 enters its own next state. Each
+flop joins one of the shortest scan chains (956 flops) by metal:
+
+========  ===================================  ===================================
+Revision  Prescale bit 0 (``spare_01_flop``)   Prescale bit 1 (``spare_00_flop``)
+========  ===================================  ===================================
+A1        chain 0, after                       chain 1, after
+          ``u_jobctl.job_done_stamp[17]``      ``u_fft...u_lane.cosine[15]``,
+                                               through ``spare_00_buf0``
+B1        chain 1, after                       chain 0, after
+          ``u_fft...u_lane.multiplicand_sum    ``u_jobctl.job_cmd_ready``
+          [4]``, through ``spare_01_buf0``
+========  ===================================  ===================================
+
+Chains 0 and 1 then hold 957 flops, like chains 7 and 15. A scan insertion
+that adds more than 10 um of wire is driven by its cluster's buffer, so that
+the scan wire does not load the flop output that drives the counter's enable.
+
+=========  ===================================  ===================================
+Cluster    Used in A1                           Used in B1
+=========  ===================================  ===================================
+spare_00   flop, hold, nor1, xor2, ao22, buf0   flop, hold, nor1, xor2, ao22
+spare_01   flop, hold, nor1, ao22, xor2         flop, hold, nor1, ao22, xor2, buf0
+spare_11   ao22 (bit 9 as an OR)                nand1 (bit 9 from the inverted
+                                                terms)
+=========  ===================================  ===================================
+
+That is eight gates and two flops in each revision, the plan's estimate of
+about eight. Every other cell of these clusters and the other 38 clusters
+stay free. The change list of each revision, with every pin moved and every
+net made or cut, is written by ``eco/change_list.py`` from the base layout's
+routed netlist and kept beside the layout as ``9_fix_changes.tsv`` and
+``.rst``. The change alters the masks of M2 to M7 and V1 to V6 in both
+revisions. M1, M8, M9, V0, V7, V8 and every front-end and implant layer are
+unchanged (``make masks-check``, which compares the two GDS layer by layer).
 
 Caveats
 -------
