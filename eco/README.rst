@@ -213,10 +213,23 @@ File                       Contents
 ``fix_doc.patch``          the specification (section Completion stamp) and the
                            interface (stamp pin, capability register, version field,
                            stamp after a reset)
+``fix_checks.patch``       the scan and floorplan checks, which take the change list and
+                           accept only the spare cells it uses, where it puts them
 ``fix.sh``                 builds tree A1 or B1
 ``fix_tree.mk``            make targets ``reva1``, ``revb1``, ``fix-test`` and
                            ``fix-bench``
+``change_list.py``         the change list of a base revision's routed netlist
+``check_change.py``        the change list applied in memory and compared with the RTL
+``metal_fix.tcl``          the metal-only stage on the base revision's routed database
+``fix.mk``                 make targets ``metal-fix``, ``masks-check`` and
+                           ``fix-selftest``
+``spoil_fix.py``           spoiled copies of a final layout for ``fix-selftest``
+``compare_masks.py``       a base GDS against its metal fix, layer by layer
 =========================  ===============================================================
+
+The change list, the stage and their results are described in the run record
+Metal fix of the completion stamp, and the cells used in the integration
+notes (section Metal fix of release 1.2).
 
 The ``umx_config`` hunk has the same lines in both trees, so one patch serves
 both.
