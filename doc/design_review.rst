@@ -285,8 +285,8 @@ Release 1.2 review
        change list names, and only those. The two flops join two different
        chains of the shortest length.
      - Scan shift through every chain of A1 and B1, and the floorplan check
-       on their final layouts, which fails on an unused spare flop placed in
-       a chain.
+       on their final layouts; ``make fix-selftest`` fails both checks on an
+       unused spare flop placed in a chain of each final layout.
    * - H2
      - A and A1 return the same capability word, so software reads a stamp
        of 31,250 units on A and 7,812 on A1 for a job finishing 1.78 ms
