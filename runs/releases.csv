@@ -3,3 +3,4 @@ rev-a,b39baeaa91e3b9f9ba787da2349ae7f5c74f9231,Revision A signed off (SIGNOFF PA
 rev-b,4858c958d030b762be7802804512962dd17db433,Revision B signed off in revision A's outline (SIGNOFF PASS upmixer-b)
 1.0,45a0c68816f2afdc1a99fe3de3ab928ebb29e6af,Release 1.0: both revisions SIGNOFF PASS and every own check passed from one make signoff on a clean clone
 1.1,6c898c8698c155634bb7be790ed6c58f98fecbf0,"Release 1.1: new base layers for integration (drop budget at the top's feed, spare cells, abstract open on M9), both revisions SIGNOFF PASS with lock judged and every own check passed from one make signoff on a clean clone"
+1.2,7ac71f1a993db501f1c27be8f093d3d6fe9fe3e7,"Release 1.2: metal-only fix of the completion stamp's range on release 1.1's base layers (revisions A1 and B1), all four revisions SIGNOFF PASS with lock judged and every own check passed from one make signoff on a clean clone"

@@ -30,6 +30,10 @@ rev-b    4858c95   revision B signed off in revision A's outline
 1.1      6c898c8   release 1.1, new base layers of both revisions from one
                    ``make signoff`` on a clean clone beside the locked
                    limits (run record Release 1.1 from a clean clone)
+1.2      7ac71f1   release 1.2, metal-only fixes A1 and B1 of both
+                   revisions' 1.1 layouts, signed off with A and B from one
+                   ``make signoff`` on a clean clone beside the locked
+                   limits (run record Release 1.2 from a clean clone)
 =======  ========  =====================================================
 
 Revision A rebuilt from its tag

@@ -15,3 +15,7 @@ grid,revision A with release 1.1's supply grid and no spare cells,finish,90947,1
 spares,revision A with spare cells and release 1.0's grid,cts,90947,15298,13815,221.3x158.2,49.0,12.4,0,24.3,5.7,,,,,,,spare-cells.rst,
 1.1-a,revision A in release 1.1's clean clone,finish,90947,15298,,221.3x158.2,49.0,12.4,0,19.9,5.0,24.1,7.5,33.0,7.2,22,0,release-1.1.rst,PASS
 1.1-b,revision B in release 1.1's clean clone,finish,90663,15347,,221.3x158.2,49.0,11.3,0,27.9,6.0,17.0,6.5,24.9,6.2,17,0,release-1.1.rst,PASS
+1.2-a,revision A in release 1.2's clean clone (release 1.1's layout rebuilt),finish,90947,15298,,221.3x158.2,49.0,12.4,0,19.9,5.0,24.1,7.5,33.0,7.2,22,0,release-1.2.rst,PASS
+1.2-b,revision B in release 1.2's clean clone (release 1.1's layout rebuilt),finish,90663,15347,,221.3x158.2,49.0,11.3,0,27.9,6.0,17.0,6.5,24.9,6.2,17,0,release-1.2.rst,PASS
+1.2-a1,revision A1: metal fix of 1.2-a's routed database,metal fix,90947,15298,,221.3x158.2,49.0,,,,,24.1,7.5,33.0,7.2,,0,metal-fix.rst,PASS
+1.2-b1,revision B1: metal fix of 1.2-b's routed database,metal fix,90663,15347,,221.3x158.2,49.0,,,,,17.0,6.5,24.9,6.2,,0,metal-fix.rst,PASS
