@@ -82,6 +82,11 @@ summary, with the log paths cut and long lines folded::
                                  build/revb1/src/build/flow/revb1/9_fix.gds (8.4 min, exit 0)
     BLOCK PASS: 43 of 43 steps passed
 
+Once this record's excerpts had been read, a second ``make signoff`` on the
+same clone took 13 seconds: the layouts, trees, metal-fix stages and views had
+nothing to do, and the sign-off runs and own checks were kept on unchanged
+inputs, with ``BLOCK PASS: 43 of 43 steps passed`` again.
+
 Every sign-off check that applies passed on all four revisions, ``lock``
 among them: the locked limits beside the clone were compared from the
 clone's root for A and from each revision's tree for B, A1 and B1, whose
