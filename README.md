@@ -8,7 +8,10 @@ from the frame-store DMA, runs one packed forward and three packed inverse
 center, left, right and two decorrelated surrounds, and returns 256 samples of
 each channel with the updated context. It is one flat ASAP7 block at
 1.125 GHz with 14 SRAM macros. Revision A is the base design and revision B
-adds transient-aware smoothing in the same outline and pins.
+adds transient-aware smoothing in the same outline and pins. Revisions A1 and
+B1 (release 1.2) are metal-only fixes of A and B that lengthen the completion
+stamp's unit to 256 cycles, so that a whole hop fits in it at every supported
+rate (32 to 96 kHz).
 
 ![Revision A, placed: macros, channels, spare clusters and pin edges](doc/floorplan.png)
 
@@ -22,64 +25,79 @@ routed layout is in `doc/layout.png`.
 
 ## Targets and results
 
-Both revisions' figures come from the release run of release 1.1: one
-`make signoff` on a clean clone of commit 6c898c8 with an empty build folder
-(run record Release 1.1 from a clean clone). The specification's limits are
-locked in `signoff/upmixer.limits.toml`; the drop budget of 1.5% is the
-project's own goal in `signoff/upmixer.toml`.
+The figures of all four revisions come from the release run of release 1.2:
+one `make signoff` on a clean clone of commit 7ac71f1 with an empty build folder
+(run record Release 1.2 from a clean clone). A and B are release 1.1's
+layouts, rebuilt there from the frozen sources, and A1 and B1 their metal
+fixes. The specification's limits are locked in `signoff/upmixer.limits.toml`;
+the drop budget of 1.5% is the project's own goal in `signoff/upmixer.toml`.
 
-| Target | Limit | Revision A | Revision B |
-|---|---|---|---|
-| Clock, functional mode | 1.125 GHz (888 ps) at SS 0.63 V 100 C with 5% OCV | setup slack +33.0 ps | +24.9 ps |
-| Hold, SS and FF, both modes | 0 ps or better | +7.2 ps | +6.2 ps |
-| Scan shift mode | 200 MHz | met | met |
-| Pair-hop cycles, sustained workload, two lanes | 5,500 | 5,295 | 5,295 |
-| Port budgets (`fs_*` 580 ps, `job_*` 400 ps) | as locked | met, port skew 7.8 ps | met, 6.1 ps |
-| Static IR drop, fed at the top's Pad straps 21.6 um apart | 3% per rail, of which the block takes 1.5% | 1.35% (VDD), 1.34% (VSS) | 1.34%, 1.33% |
-| IR drop left to the top | 1.5% or more per rail | 1.65%, 1.66% | 1.66%, 1.67% |
-| Spare cells | about 36 to 40 clusters, every register within about 20 um | 41 clusters of 16 cells, farthest register 18.69 um | 41, 18.75 um |
-| Abstract | M1 to M8 blocked, M9 open between the supply straps | abstract check passed | passed |
-| SLVT share of cells | 28% | 7.9% | 8.3% |
-| Routing layers | M1 to M7 | M2 to M7 used | M2 to M7 used |
-| Utilization of the scan netlist, spares not counted | 49% at freeze, near 53% for B | 48.97% (49.22% with spares) | 49.04% (49.29%) |
-| Die area, fixed at freeze | 36,680 um2 | 36,679.75 um2 (225.666 x 162.540 um, 1.39:1) | identical |
-| Pins of B against A, signal and supply | equal | reference | 352 signal and 2 supply pins equal |
-| Synthesized cells | 47,000 estimated, 141,000 allowed | 91,230 | 90,975 |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
-| Coverage, lines and branches | 90% | 98.3%, 96.6% | 98.5%, 96.7% |
-| Mutants caught, all and control | 85%, 70% | 90%, 90% | 90%, 90% |
-| Timing views against flat timing, every port | 2 ps | 0.59 ps | 0.62 ps |
-| Power at the workload, TT | | 156.6 mW | 156.2 mW |
+| Target | Limit | A | B | A1 | B1 |
+|---|---|---|---|---|---|
+| Clock, functional mode | 1.125 GHz (888 ps) at SS 0.63 V 100 C with 5% OCV | setup slack +33.0 ps | +24.9 ps | +33.0 ps | +24.9 ps |
+| Hold, SS and FF, both modes | 0 ps or better | +7.2 ps | +6.2 ps | +7.2 ps | +6.2 ps |
+| Scan shift mode | 200 MHz | met | met | met | met |
+| Pair-hop cycles, sustained workload, two lanes | 5,500 | 5,295 | 5,295 | 5,295 | 5,295 |
+| Port budgets (`fs_*` 580 ps, `job_*` 400 ps) | as locked | met, port skew 7.8 ps | met, 6.1 ps | met, 7.8 ps | met, 6.1 ps |
+| Static IR drop, fed at the top's Pad straps 21.6 um apart | 3% per rail, of which the block takes 1.5% | 1.35% (VDD), 1.34% (VSS) | 1.34%, 1.33% | 1.35%, 1.34% | 1.34%, 1.33% |
+| IR drop left to the top | 1.5% or more per rail | 1.65%, 1.66% | 1.66%, 1.67% | 1.65%, 1.66% | 1.66%, 1.67% |
+| Completion stamp range | a whole hop at every supported rate (8.0 ms at 32 kHz) | 3.73 ms (erratum) | 3.73 ms (erratum) | 14.9 ms | 14.9 ms |
+| Capability word | version field gives the stamp unit | 0x0000012A | 0x0000012B | 0x0000032A | 0x0000032B |
+| Metal-only change | no cell added, removed, resized or moved | | | none; 21 nets rerouted, masks M2 to M7 and V1 to V6 | none; 22 nets, same masks |
+| Spare cells | about 36 to 40 clusters, every register within about 20 um | 41 clusters of 16 cells, farthest register 18.69 um | 41, 18.75 um | 8 gates and 2 flops used, in 3 clusters | 8 gates and 2 flops, 3 clusters |
+| Abstract | M1 to M8 blocked, M9 open between the supply straps | abstract check passed | passed | passed | passed |
+| SLVT share of cells | 28% | 7.9% | 8.3% | 7.9% | 8.3% |
+| Routing layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | M2 to M7 |
+| Utilization of the scan netlist, spares not counted | 49% at freeze, near 53% for B | 48.97% (49.22% with spares) | 49.04% (49.29%) | as A | as B |
+| Die area, fixed at freeze | 36,680 um2 | 36,679.75 um2 (225.666 x 162.540 um, 1.39:1) | identical | identical | identical |
+| Pins against A, signal and supply | equal | reference | 352 signal and 2 supply pins equal | equal | equal |
+| Synthesized cells | 47,000 estimated, 141,000 allowed | 91,230 | 90,975 | 91,135 (patched RTL, for equivalence) | 91,406 |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| Coverage, lines and branches | 90% | 98.3%, 96.6% | 98.5%, 96.7% | 98.3%, 96.7% | 98.5%, 96.9% |
+| Mutants caught, all and control | 85%, 70% | 90%, 90% | 90%, 90% | 90%, 90% | 90%, 90% |
+| Timing views against flat timing, every port | 2 ps | 0.59 ps | 0.62 ps | 0.59 ps | 0.62 ps |
+| Power at the workload, TT | | 156.6 mW | 156.2 mW | 156.6 mW | 156.2 mW |
 
 ## Status
 
-Release 1.1 (commit 6c898c8) is signed off. From a clean clone placed beside
-the locked limits, with an empty build folder, `make signoff` built both
-revisions to GDS, revision B in revision A's frozen outline, and ended
-`BLOCK PASS: 19 of 19 steps passed` in 105 minutes. Revision A's whole
-run gave `SIGNOFF PASS upmixer-a: 30 passed` and revision B's `SIGNOFF PASS upmixer-b: 31 passed`,
-with `lock` judged and passed in both and `frozen` (ports, pins, pin order and
-outline) among revision B's checks. The project's own checks passed on both
-final layouts: the scan shift through all 16 chains, the four-state reset of
-the final netlist, the SLVT share, the outline aspect, the timing views
-against flat timing, the floorplan check with the spare clusters, the
-abstract against the GDS, and revision B's signal and supply pins against
-revision A's.
+Release 1.2 (commit 7ac71f1) is signed off. From a clean clone placed beside
+the locked limits, with an empty build folder, `make signoff` built revisions
+A and B to GDS from the frozen sources, built the trees of A1 and B1 from the
+release 1.2 patches, ran the metal-fix stage on A's and B's routed databases
+and ended `BLOCK PASS: 43 of 43 steps passed` in 127 minutes. Each of the
+four whole sign-off runs gave SIGNOFF PASS with `lock` judged and passed:
+`SIGNOFF PASS upmixer-a: 30 passed`, `upmixer-b: 31 passed`,
+`upmixer-a1: 31 passed` and `upmixer-b1: 31 passed`. A1's and B1's runs hold their `[frozen]` table against the base layout (ports, pins, pin
+order, outline, base layers and clock tree), equivalence against the
+resynthesized patched RTL, and goals of no cell added, removed, resized or
+moved and at most the 21 and 22 nets of the change list rerouted. The
+project's own checks passed on all four final layouts, and the mask
+comparison found only M2 to M7 and V1 to V6 changed in each metal fix. A and
+B came out of that run byte for byte as release 1.1's clean clone built them,
+and release 1.1 still builds from its own commit to the same files (run
+record Release 1.2 from a clean clone).
 
-Release 1.1 changed the base layers of both revisions and nothing else: the
-RTL, testbench, constraints, outline and signal pins are release 1.0's. The
-top feeds the block only where its Pad straps cross the M9 supply straps, at
-most 21.6 um apart, and sign-off now feeds the drop analysis at those points.
-Release 1.0's grid gave 5.35% there, so M8 became dense, the register files
-got their own M5 and M7, and the row ends beside the macros got M5 straps
-(run record Supply grid for the top's feed). Each revision holds 41 spare
-clusters (run record Spare cells in the base layers), and the abstract opens
-M9 between the supply straps. The run records in `runs/` give the details,
-and the physical integration data (pins, supplies and the feed the top must
-provide, layers and M9 tracks, clock latency, budgets, IR drop share, spare
-cells, scan chains) is in the integration notes, section Physical
-integration. CI (`bash .ci/run`) passed on a fresh clone of commit 6c898c8
-with an empty `HOME` in 13 minutes.
+Erratum of release 1.1: in revisions A and B the completion stamp's cycle
+field counts units of 64 cycles and saturates 3.73 ms after the tick, so at
+48 kHz and 44.1 kHz a job that finishes late in a hop reads 0xFFFF. A1 and B1
+count units of 256 cycles (range 14.9 ms) and read version 3 in the
+capability word. The interface (section Erratum of release 1.1) gives the
+details, and the run record Metal fix of the completion stamp the change.
+Release 1.1 meets its own specification, so the erratum is not an open item.
+
+Release 1.2 changed only wires and vias of A and B. The change list
+(`eco/change_list.py`) builds a divide-by-four prescaler from two spare flops,
+gates the cycle counter's increment with it and sets the capability word's
+extra version bit, with eight spare gates in all, and the metal-fix stage (`eco/metal_fix.tcl`) routes only the changed nets on the
+routed database. The RTL, testbench, model, specification and checks of A1
+and B1 are patches in `eco/`, applied to copies of A's and B's trees, and a
+job control unit test over a 32 kHz hop and past the new saturation failed on
+1.1's RTL before the fix. The physical integration data, now with the stamp
+unit, the rates, the version field, the spare cells used and the masks that
+changed, is in the integration notes, section Physical integration. CI
+(`bash .ci/run`, which now also builds the A1 and B1 trees and runs their model
+and unit tests) passed on a fresh clone of commit 7ac71f1 with an empty `HOME`
+in 20 minutes (9 steps).
 
 Open items (the first two are the project's own rows in `signoff/pending`,
 each with its figure):
@@ -94,15 +112,16 @@ each with its figure):
   power and the IR drop are estimates with a 10% derate. LVS on ASAP7 traces
   metal to the cells' pins and extracts no device, the macros have no
   layout, and DRC runs on the windows that sign-off samples.
-* No top has been built on the new abstract, so V9 vias onto the straps and
-  top wiring on M9 are untried, and no metal-only change has been made with
-  the spare cells.
+* No top has been built on the abstract, so V9 vias onto the straps and top
+  wiring on M9 are untried.
 * The drop's worst feed phase comes from a scan over one pitch in steps,
   on the layout before the spare cells were added.
 * Five mutants survive within the bars: three change only a hold path or a
   read in the first cycle of reset that no port can see, and two are
   equivalent. The analysis is in Own verification checks, section Surviving
   mutants.
+* The testbench's stamp check stays within short hops, so only the job
+  control unit test reaches long hops and the saturation of A1 and B1.
 * The bench's remaining weaknesses are listed in Top-level testbench,
   section Weaknesses, and those of the timing views in Hand-off views.
 
@@ -118,11 +137,13 @@ any clone.
 | `rev-b` | 4858c95 | revision B signed off in revision A's outline |
 | `1.0` | 45a0c68 | release 1.0: both revisions signed off from one `make signoff` on a clean clone |
 | `1.1` | 6c898c8 | release 1.1: new base layers for integration (drop budget at the top's feed, spare cells, abstract open on M9) |
+| `1.2` | 7ac71f1 | release 1.2: metal-only fix of the completion stamp's range (revisions A1 and B1) on 1.1's base layers |
 
 Revision A rebuilds from its tag to identical layout files and its recorded
-figures (run record Release points and revision A from its tag), and release
-1.0 rebuilds from its commit to the same layout files for both revisions
-(run record Release 1.1 from a clean clone).
+figures (run record Release points and revision A from its tag). Release 1.0
+rebuilds from its commit to the same layout files for both revisions (run
+record Release 1.1 from a clean clone), and so does release 1.1 (run record
+Release 1.2 from a clean clone).
 
 ## Building and testing
 
@@ -132,8 +153,10 @@ figures (run record Release points and revision A from its tag), and release
 | `make place` | synthesis to detailed placement (run `main` by default, `RUN=name` for another) |
 | `make finish` | the whole flow of revision A to the routed database, DEF and GDS |
 | `make revb` | builds the revision B tree in `build/revb/src` from the patches in `eco/`; `make -C build/revb/src finish RUN=revb` routes it |
-| `make views` | hand-off views of both revisions in `build/views/revision_a` and `revision_b` |
-| `make signoff` | both revisions to GDS, their views, a whole sign-off run of each, and the own checks on each final layout, ending with a summary of every verdict |
+| `make reva1`, `make revb1` | builds the trees of the metal-fix revisions A1 and B1 in `build/reva1/src` and `build/revb1/src` from the release 1.2 patches; `make fix-test` runs their model and unit tests |
+| `make -C build/reva1/src metal-fix RUN=reva1 FIX_BASE=../../flow/main` | the change list and the metal-only stage on revision A's routed database (B1: `FIX_BASE=../../revb/src/build/flow/revb`) |
+| `make views` | hand-off views of all four revisions in `build/views/revision_a`, `revision_b`, `revision_a1` and `revision_b1` |
+| `make signoff` | A and B to GDS, their metal fixes A1 and B1, the views, a whole sign-off run of each (two side by side), and the own checks on each final layout, ending with a summary of every verdict |
 | `make scan-check`, `xprop-check`, `targets-check`, `pins-check`, `views-check` | the project's own checks beside sign-off, one at a time |
 | `make check`, `abstract-check`, `abstract-selftest` | floorplan check with the spare clusters; the abstract against its GDS, and that check on two spoiled abstracts |
 | `make ir-split` | the static drop of a final layout split by layer, with a sign-off run's instance power |
@@ -159,6 +182,6 @@ be a link to a folder outside the checkout.
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, finish, ECO, views and sign-off driver |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration and locked limits |
-| `views/` | committed abstracts, timing views and constraints of both revisions |
-| `eco/` | revision B as patches on the frozen revision A |
+| `views/` | committed abstracts, timing views and constraints of all four revisions |
+| `eco/` | revision B as patches on the frozen revision A, and release 1.2's metal fix (patches, change list, metal-only stage, mask comparison) |
 | `runs/` | run table, release points and run records |
