@@ -667,8 +667,8 @@ def find_clear(design, flops):
     return positive, negative
 
 
-def find_capability(design):
-    """Read-back register flops, address flops, and nets equal to the capability address decode."""
+def read_back_registers(design):
+    """The configuration unit's read-back word and address flops, by bit."""
     words, address = {}, {}
     for inst in design.insts:
         match = WORD.match(inst)
@@ -677,6 +677,12 @@ def find_capability(design):
         match = ADDRESS.match(inst)
         if match:
             address[int(match.group(1))] = inst
+    return words, address
+
+
+def find_capability(design):
+    """Read-back register flops, address flops, and nets equal to the capability address decode."""
+    words, address = read_back_registers(design)
     if VERSION_BIT not in words or VERSION_BIT - 1 not in words:
         raise Failure("no read-back register bits 8 and 9 (u_config.stage2_word)")
     if sorted(address) != list(range(16)):

@@ -11,8 +11,8 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from change_list import (ADDRESS_CAPABILITY, COUNTER_WIDTH, DATA_PIN, PLATFORM, SCAN_ENABLE_PIN, SCAN_IN_PIN,
-                         SPARE, VERSION_BIT, Design, Failure, Library, Netlist, WORD, ADDRESS, counter_flops,
-                         pattern, read_chains)
+                         SPARE, VERSION_BIT, Design, Failure, Library, Netlist, WORD, counter_flops,
+                         pattern, read_back_registers, read_chains)
 
 SATURATED = (1 << COUNTER_WIDTH) - 1
 
@@ -234,14 +234,7 @@ def counter_simulation(design, flops, prescale, cycles, lanes, seed, divide=True
 
 def capability_check(base, changed, rounds, seed):
     """Every read-back bit for every address, with other register bits random: bit 9 gains the capability address."""
-    words, address = {}, {}
-    for inst in base.insts:
-        match = WORD.match(inst)
-        if match:
-            words[int(match.group(1))] = inst
-        match = ADDRESS.match(inst)
-        if match:
-            address[int(match.group(1))] = inst
+    words, address = read_back_registers(base)
     if VERSION_BIT not in words or sorted(address) != list(range(16)):
         raise Failure("no read-back register bit 9 or no 16-bit address register in u_config")
     bits = sorted(words)

@@ -193,8 +193,14 @@ set single [lmap name $routed {
 }]
 set wired [lmap name $routed { expr {$name in $single ? [continue] : $name} }]
 
-# Worst paths through each rerouted net at both corners. Tie nets and logic that ends open have none.
-proc report_nets {names report} {
+# Wire length of each rerouted net and the worst paths through it at both corners. Tie nets and logic
+# that ends open have no path.
+proc report_nets {report title route names wired single} {
+    set file [open $report w]
+    puts $file "Nets routed again, $title\n"
+    puts $file "Nets of one pin, without wire: [expr {[llength $single] ? $single : "none"}]\n"
+    close $file
+    report_wire_length -net $wired $route -verbose >> $report
     foreach name $names {
         set file [open $report a]
         puts $file "\nNet $name"
@@ -214,13 +220,7 @@ proc report_nets {names report} {
 
 # The rerouted nets on their global routes
 estimate_parasitics -global_routing
-set report $out/9_fix_global.rpt
-set file [open $report w]
-puts $file "Nets routed again, on their global routes\n"
-puts $file "Nets of one pin, without wire: [expr {[llength $single] ? $single : "none"}]\n"
-close $file
-report_wire_length -net $wired -global_route -verbose >> $report
-report_nets $routed $report
+report_nets $out/9_fix_global.rpt "on their global routes" -global_route $routed $wired $single
 
 # Detailed route of the rerouted nets around the kept wires
 detailed_route -output_drc $out/9_fix_drc.rpt -droute_end_iter 64 -verbose 1
@@ -294,13 +294,7 @@ report_tns -digits 1
 report_design_area
 
 # The rerouted nets on their extracted wires
-set report $out/9_fix_routed.rpt
-set file [open $report w]
-puts $file "Nets routed again, extracted\n"
-puts $file "Nets of one pin, without wire: [expr {[llength $single] ? $single : "none"}]\n"
-close $file
-report_wire_length -net $wired -detailed_route -verbose >> $report
-report_nets $routed $report
+report_nets $out/9_fix_routed.rpt extracted -detailed_route $routed $wired $single
 
 # The database last, so that make sees it only after every check above
 write_def $out/9_fix.def

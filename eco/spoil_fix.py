@@ -6,6 +6,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from change_list import read_chains
+
 SPARE_FLOP = re.compile(r"^spare_(\d+)_flop$")
 SPARE = re.compile(r"^spare_(\d+)_")
 
@@ -27,10 +30,6 @@ def spare_clusters_used(path):
                 if match:
                     used.add(match.group(1))
     return used
-
-
-def read_chains(path):
-    return {int(line.split()[1]): [unescape(name) for name in line.split()[2:]] for line in open(path) if line.strip()}
 
 
 def write_chains(path, chains):
