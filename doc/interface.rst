@@ -214,13 +214,24 @@ memories as they were. The first cycle after the internal reset releases is a
 normal cycle in which a beat, a command or a report may move.
 
 A reset also clears the hop count and the cycle count of the completion
-stamp. The synchronizer of ``ref_tick`` keeps running through reset, and a
-tick that is already high when the internal reset releases is not counted, so
-the hop count first rises with the next tick that rises after the reset. Until
-then a stamp reads hop count 0, and its cycle field gives the cycles since the
-internal reset released, divided by 64. For example, a job whose last result
-beat is accepted 6,430 cycles after the reset, with no tick since, is stamped
-0x00000064.
+stamp. The two-flop synchronizer of ``ref_tick`` keeps running through reset,
+and the tick's edge detector leaves reset as if the tick had been high, so a
+tick that is already through the synchronizer when the internal reset releases
+is not counted. At the pins, with edge P the first rising edge of ``clk`` that
+samples ``rst_n`` high (the block's flops see the internal reset up to edge
+P + 3, and P + 4 is the first normal edge):
+
+* a tick that ``ref_tick`` holds high from edge P + 2 or earlier is not
+  counted, and the hop count first rises with the next tick;
+* a tick first sampled high at edge P + 3 or later is counted once, like any
+  other tick. The hop count reads 1 from edge P + 5 on, two edges after the
+  tick's first sample, and the cycle field counts from there.
+
+Since ``ref_tick`` is asynchronous, a tick that rises close to edge P + 2 may
+fall on either side. Until the first counted tick a stamp reads hop count 0,
+and its cycle field gives the cycles since the internal reset released,
+divided by 64. For example, a job whose last result beat is accepted 6,430
+cycles after the reset, with no tick since, is stamped 0x00000064.
 
 Configuration registers
 =======================

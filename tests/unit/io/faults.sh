@@ -45,6 +45,8 @@ fault jobctl umx_jobctl.sv "                    repeated[i] <= 1'b1;" "         
 fault jobctl umx_jobctl.sv "        header_commanded <= listed & ~running;" "        header_commanded <= listed;"
 fault jobctl umx_jobctl.sv "assign stamp = {hop_count, cycle_count[21:6]};" "assign stamp = {hop_count, cycle_count[20:5]};"
 fault jobctl umx_jobctl.sv "    end else if (cycle_count != '1) begin" "    end else begin"
+fault jobctl umx_jobctl.sv "        tick_previous <= 1'b1;" "        tick_previous <= 1'b0;"
+fault jobctl umx_jobctl.sv "    .reset    (1'b0)," "    .reset    (reset),"
 fault jobctl umx_jobctl.sv "assign report_space      = ~spare_valid;" "assign report_space      = 1'b1;"
 fault jobctl umx_jobctl.sv "        queue_error[queue_newest] <= 1'b1;" "        queue_error[queue_newest] <= 1'b0;"
 fault config umx_config.sv "(out_space >= 6'd5)" "(out_space >= 6'd1)"
@@ -57,5 +59,22 @@ fault reset umx_clock_gate.sv "assign cell_enable = enable | reset;" "assign cel
 fault ram umx_ram256x64.sv "    if (read_pending)" "    if (1'b1)"
 fault ram umx_ram256x128.sv "    read_pending <= enable & ~write;" "    read_pending <= enable;"
 
-echo "$count faults, $survived not caught"
+# Wrong expectations
+# Each tick case at the end of reset, inverted, must fail the job control test.
+for case in 1 2 3 4; do
+    count=$((count + 1))
+    copy=$work/tick_case$case
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    UNIT_PLUSARGS=+tick_case_wrong=$case UNIT_BUILD=$copy/build "$root/tests/unit/io/run.sh" jobctl > "$copy/result.txt" 2>&1
+    status=$?
+    if [ "$status" -ne 0 ] && grep -q "ERROR tick case $case:" "$copy/result.txt" "$copy/build/jobctl/run.log"; then
+        echo "caught tick case $case inverted (jobctl)"
+    else
+        echo "SURVIVED tick case $case inverted (jobctl)"
+        survived=$((survived + 1))
+    fi
+done
+
+echo "$count faults and wrong expectations, $survived not caught"
 [ "$survived" -eq 0 ]

@@ -283,6 +283,64 @@ task automatic raise_tick();
     #0.3 ref_tick = 1'b0;
 endtask
 
+// Tick at the end of reset
+// rst_n is first sampled high at edge P. The tick is first sampled high at
+// edge P + lead and held for 100 edges. Ticks from P + 3 on are counted like
+// any other, earlier ones are not, so the stamps of the reports that follow
+// read hop 1 and count from the tick, or hop 0 and count from edge P. The
+// model is cleared in reset, ahead of the earliest tick.
+// +tick_case_wrong=N inverts the expectation of case N, which must then fail.
+int tick_case_wrong = 0;
+
+task automatic tick_at_release(input int number, input int lead, input bit counted);
+    int errors_before;
+    int checked_before;
+    if (number == tick_case_wrong)
+        counted = !counted;
+    traffic = 1'b0;
+    repeat (300) @(posedge clk);
+    errors_before = errors;
+    checked_before = reports_checked;
+    @(posedge clk);
+    #0.2 rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    model_reset();
+    tick_seen = 1'b1;
+    fork
+        begin
+            repeat (4) @(posedge clk);
+            #0.2 rst_n = 1'b1;
+            @(posedge clk);
+            if (!counted) begin
+                #0.1 edges_since_tick = 0;
+            end
+        end
+        begin
+            repeat (4 + lead) @(posedge clk);
+            #0.1 ref_tick = 1'b1;
+            if (counted) begin
+                edges_since_tick = 0;
+                tick_pending = 1'b1;
+            end
+            repeat (100) @(posedge clk);
+            #0.3 ref_tick = 1'b0;
+        end
+    join
+    traffic = 1'b1;
+    repeat (3000) @(posedge clk);
+    traffic = 1'b0;
+    repeat (200) @(posedge clk);
+    $display("NOTE tick case %0d: tick sampled from edge P %0s %0d, %0s, hop %0d, %0d reports", number,
+             (lead < 0) ? "-" : "+", (lead < 0) ? -lead : lead, counted ? "counted" : "not counted", hop,
+             reports_checked - checked_before);
+    if (reports_checked - checked_before < 20) begin
+        errors++;
+        $display("ERROR tick case %0d: only %0d reports", number, reports_checked - checked_before);
+    end
+    if (errors != errors_before)
+        $display("ERROR tick case %0d: %0d errors", number, errors - errors_before);
+endtask
+
 task automatic pulse_reset();
     @(posedge clk);
     #0.2 rst_n = 1'b0;
@@ -319,6 +377,23 @@ initial begin
     raise_tick();
     traffic = 1'b1;
     repeat (5000) @(posedge clk);
+
+    // Ticks on both sides of the end of reset
+    void'($value$plusargs("tick_case_wrong=%d", tick_case_wrong));
+    done_ready_percent = 60;
+    result_percent = 20;
+    tick_at_release(1, -3, 1'b0);
+    tick_at_release(2, 2, 1'b0);
+    tick_at_release(3, 3, 1'b1);
+    tick_at_release(4, 6, 1'b1);
+    result_percent = 5;
+    if (tick_case_wrong != 0) begin
+        if (errors == 0)
+            $display("PASS jobctl: tick case %0d inverted and not caught", tick_case_wrong);
+        else
+            $fatal(1, "FAIL jobctl: %0d errors with tick case %0d inverted", errors, tick_case_wrong);
+        $finish;
+    end
 
     // Saturating cycle stamp
     traffic = 1'b0;

@@ -33,7 +33,7 @@ for test in $tests; do
         failed="$failed $test"
         continue
     fi
-    if "$out/$test/sim" +verilator+rand+reset+2 +verilator+seed+7 > "$out/$test/run.log" 2>&1 \
+    if "$out/$test/sim" +verilator+rand+reset+2 +verilator+seed+7 ${UNIT_PLUSARGS:-} > "$out/$test/run.log" 2>&1 \
             && grep -q "^PASS" "$out/$test/run.log"; then
         grep "^PASS" "$out/$test/run.log"
     else
