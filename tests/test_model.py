@@ -34,11 +34,32 @@ def test_level_sweep_statistics():
         assert row["coherence_error"] <= 2, f"{level} dB: {row}"
 
 
+def sweep_within_tolerance(figures):
+    return all(row["pan_error"] <= 1 and row["coherence_error"] <= 2 for row in figures.values())
+
+
 def test_level_sweep_from_samples():
     figures = float_reference.level_sweep("samples")
     for level, row in figures.items():
         assert row["pan_error"] <= 1, f"{level} dB: {row}"
         assert row["coherence_error"] <= 2, f"{level} dB: {row}"
+
+
+def test_window_rounds():
+    # round_shift(v, 19) takes half an LSB up, where a flooring shift would drop it
+    half = 1 << 18
+    assert model.window_point(1, -1, half) == (1, 0)
+    assert model.window_point(1, -1, half - 1) == (0, 0)
+    assert model.window_point(3, -3, half) == (2, -1)
+    assert model.window_point(1 << 23, -(1 << 23), 65535) == (1048560, -1048560)
+
+
+def test_level_sweep_fails_with_a_flooring_window(monkeypatch):
+    # The window's half-LSB offset of a flooring shift shows in the lowest bins at -60 and -70 dB.
+    monkeypatch.setattr(model, "window_point", lambda left, right, w: ((left * w) >> 19, (right * w) >> 19))
+    figures = float_reference.level_sweep("samples")
+    assert not sweep_within_tolerance(figures)
+    assert sweep_within_tolerance({level: figures[level] for level in figures if level > -60})
 
 
 def test_silence_steers_to_defined_indices():
