@@ -628,8 +628,23 @@ Size
 Revision A synthesizes to about 91,000 cells, 15,298 of them registers, about
 twice the requirements' estimate of 47,000. The statistics unit carries four
 64-bit statistics through both smoothing recursions and two encoders, and the
-output FIFO and skid buffers hold 2,364 registers. One lane instead of two
-saves about 9,600 cells but misses the throughput goal.
+output FIFO and skid buffers hold 2,364 registers.
+
+One lane instead of two would save about 9,600 cells: synthesis gives 81,681
+cells with ``LANES`` at 1 and 91,244 at 2 (run record Butterfly lanes: one
+against two). The schedule model gives 9,805 cycles per pair-hop with one
+lane, inside the 10,500 cycles that the requirements allow a one-lane design,
+so one lane would still carry 256 pairs at 96 kHz (114,700 jobs a second
+against 96,000). It misses the workload goal of this specification, 5,500
+cycles per pair-hop, which is set for two lanes and which sign-off holds. The
+one-lane figure is the model's alone, since no one-lane RTL was simulated.
+
+We keep two lanes. The workload goal is the two-lane figure, and the
+simulated 5,295 cycles serve 212,500 jobs a second, over twice the need,
+where one lane would leave 19% on a model count that leaves out the tail
+memory accesses and ``fs_out`` back-pressure. The second lane costs
+1,252 um2 of the 12,561 um2 of standard cells, and the outline was sized with
+it.
 
 Revision B
 ==========

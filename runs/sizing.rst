@@ -31,6 +31,11 @@ at two lanes), on the same path, from the output link's slot select
 the flow, section Log excerpts.
 
 The layout meets that path (see the placement record), so the estimate did
-not decide the lane count. The throughput run gives 5,295 cycles per
-pair-hop with two lanes against the limit of 5,500; one lane was not
-simulated here.
+not decide the lane count. Throughput did. The testbench's workload run gives
+5,295 cycles per pair-hop with two lanes against the specification's
+workload goal of 5,500, which is set for two lanes. For one lane only the
+schedule model's count exists, 9,805 cycles (``python3 model/schedule.py``),
+inside the 10,500 that the requirements allow a one-lane design but above
+5,500. No one-lane RTL was simulated. Two lanes were kept for the workload
+goal and the margin, at the cost of the 9,563 cells above (specification,
+section Size).

@@ -105,7 +105,12 @@ each with its figure):
 * The design is about twice the estimated size (91,000 cells against
   47,000), mostly in the 64-bit statistics path and the output FIFO. The
   outline was sized from the measured area, so every limit is met, but the
-  estimate was not.
+  estimate was not. One butterfly lane would save about 9,600 cells (81,681
+  against 91,244, run record Butterfly lanes: one against two). The schedule
+  model gives it 9,805 cycles per pair-hop, inside the requirements' 10,500
+  for one lane but above the specification's two-lane workload goal of
+  5,500, and no one-lane RTL was simulated, so the design keeps two lanes
+  (specification, section Size).
 * Revision B's extra logic is small, so its utilization is 49.04%, not the
   53% the requirements expected.
 * The macros have typical timing views only, so paths through them, their
