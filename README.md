@@ -58,6 +58,13 @@ the drop budget of 1.5% is the project's own goal in `signoff/upmixer.toml`.
 | Timing views against flat timing, every port | 2 ps | 0.59 ps | 0.62 ps | 0.59 ps | 0.62 ps |
 | Power at the workload, TT | | 156.6 mW | 156.2 mW | 156.6 mW | 156.2 mW |
 
+The run record Worst paths of the release 1.2 layouts names the path behind
+each timing figure. Setup at SS is held by single-cycle arithmetic (a
+multiply-add in the statistics unit in A, the overlap-add's sum in B), hold
+by direct scan links at FF. The shift figure is the asynchronous bound on
+`ref_tick`, since the shift clock's own worst path has over 2.1 ns of slack.
+A1 and B1 have the same worst paths as A and B.
+
 ## Status
 
 Release 1.2 (commit 7ac71f1) is signed off. From a clean clone placed beside
