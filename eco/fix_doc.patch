@@ -78,19 +78,18 @@
  ``scan_en``                       in    1      scan shift enable
  ``scan_in``                       in    16     scan chain inputs
  ``scan_out``                      out   16     scan chain outputs
-@@ -218,9 +218,9 @@
- tick that is already high when the internal reset releases is not counted, so
- the hop count first rises with the next tick that rises after the reset. Until
- then a stamp reads hop count 0, and its cycle field gives the cycles since the
--internal reset released, divided by 64. For example, a job whose last result
-+internal reset released, divided by 256. For example, a job whose last result
- beat is accepted 6,430 cycles after the reset, with no tick since, is stamped
--0x00000064.
-+0x00000019.
+@@ -230,8 +230,8 @@
+ Since ``ref_tick`` is asynchronous, a tick that rises close to edge P + 2 may
+ fall on either side. Until the first counted tick a stamp reads hop count 0,
+ and its cycle field gives the cycles since the internal reset released,
+-divided by 64. For example, a job whose last result beat is accepted 6,430
+-cycles after the reset, with no tick since, is stamped 0x00000064.
++divided by 256. For example, a job whose last result beat is accepted 6,430
++cycles after the reset, with no tick since, is stamped 0x00000019.
  
  Configuration registers
  =======================
-@@ -232,7 +232,7 @@
+@@ -243,7 +243,7 @@
  Address      Register                Reset         Bits
  ===========  ======================  ============  ===================================
  0x000-0x0FF  window                  (memory)      coefficient ``2i`` in 15:0, ``2i+1`` in 31:16
@@ -99,7 +98,7 @@
  0x101        error counter (RO)      0             15:0, saturating
  0x102        hop shift ``a``         2             3:0
  0x103        cross-bin shift ``b``   2             2:0
-@@ -244,6 +244,11 @@
+@@ -255,6 +255,11 @@
  0x140-0x14F  coherence curve 0-15    formula       ``cf`` 9:0, ``cs`` 19:10
  ===========  ======================  ============  ===================================
  
