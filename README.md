@@ -106,6 +106,16 @@ changed, is in the integration notes, section Physical integration. CI
 and unit tests) passed on a fresh clone of commit 7ac71f1 with an empty `HOME`
 in 20 minutes (9 steps).
 
+Since the release, only tests and documents have changed, so the figures
+above still stand for the release commit. The interface (section Reset) now
+gives the rule for a tick at the end of reset at the pins, and the job
+control unit test checks it on both sides of the boundary in A, A1 and B1.
+The release 1.2 patch's job control test gained stamps on the edges of the
+256-cycle unit and a fault with the counter enabled a cycle early. The
+model's level sweep note now describes the rounding window, and the
+specification's section Size says which throughput goal one lane would miss
+(run record Tests after release 1.2: tick at reset and stamp unit).
+
 Open items (the first two are the project's own rows in `signoff/pending`,
 each with its figure):
 
