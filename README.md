@@ -114,7 +114,9 @@ The release 1.2 patch's job control test gained stamps on the edges of the
 256-cycle unit and a fault with the counter enabled a cycle early. The
 model's level sweep note now describes the rounding window, and the
 specification's section Size says which throughput goal one lane would miss
-(run record Tests after release 1.2: tick at reset and stamp unit).
+(run record Tests after release 1.2: tick at reset and stamp unit). CI
+passed on a fresh clone of commit 300f6c7, which holds these changes, with an
+empty `HOME` in 20 minutes (9 steps, the lock compared).
 
 Open items (the first two are the project's own rows in `signoff/pending`,
 each with its figure):
