@@ -25,24 +25,25 @@ def run_frame(frame, coefficients=HANN, config=None, context=None):
 
 
 # Float reference over the level sweep
+# The log approximations allow one pan step and two coherence steps.
+PAN_STEPS = 1
+COHERENCE_STEPS = 2
+
+
+def within_tolerance(row):
+    return row["pan_error"] <= PAN_STEPS and row["coherence_error"] <= COHERENCE_STEPS
+
 
 def test_level_sweep_statistics():
-    # The log approximations allow one pan step and two coherence steps.
     figures = float_reference.level_sweep("points")
     for level, row in figures.items():
-        assert row["pan_error"] <= 1, f"{level} dB: {row}"
-        assert row["coherence_error"] <= 2, f"{level} dB: {row}"
-
-
-def sweep_within_tolerance(figures):
-    return all(row["pan_error"] <= 1 and row["coherence_error"] <= 2 for row in figures.values())
+        assert within_tolerance(row), f"{level} dB: {row}"
 
 
 def test_level_sweep_from_samples():
     figures = float_reference.level_sweep("samples")
     for level, row in figures.items():
-        assert row["pan_error"] <= 1, f"{level} dB: {row}"
-        assert row["coherence_error"] <= 2, f"{level} dB: {row}"
+        assert within_tolerance(row), f"{level} dB: {row}"
 
 
 def test_window_rounds():
@@ -58,8 +59,8 @@ def test_level_sweep_fails_with_a_flooring_window(monkeypatch):
     # The window's half-LSB offset of a flooring shift shows in the lowest bins at -60 and -70 dB.
     monkeypatch.setattr(model, "window_point", lambda left, right, w: ((left * w) >> 19, (right * w) >> 19))
     figures = float_reference.level_sweep("samples")
-    assert not sweep_within_tolerance(figures)
-    assert sweep_within_tolerance({level: figures[level] for level in figures if level > -60})
+    assert not all(within_tolerance(row) for row in figures.values())
+    assert all(within_tolerance(row) for level, row in figures.items() if level > -60)
 
 
 def test_silence_steers_to_defined_indices():
