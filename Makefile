@@ -155,3 +155,6 @@ clean:
 
 # The metal-fix stage of release 1.2, which reads the stage inputs defined above
 -include eco/fix.mk
+
+# Trial top of A1 and B1
+include flow/trialtop.mk

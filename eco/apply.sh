@@ -3,7 +3,7 @@
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/revb/src}
-sources="rtl tb model tests doc signoff constraints flow tools runs views Makefile design.json"
+sources="rtl tb model tests doc signoff constraints flow tools runs views designs Makefile design.json"
 
 # Fresh sources, leaving the tree's own build folder in place
 mkdir -p "$out"

@@ -12,7 +12,7 @@ case $revision in
 esac
 out=${2:-$root/build/rev$revision/src}
 base=${3:-$base}
-sources="rtl tb model tests doc signoff constraints flow tools runs views Makefile design.json"
+sources="rtl tb model tests doc signoff constraints flow tools runs views designs Makefile design.json"
 
 if [ ! -f "$base/rtl/upmixer.sv" ]; then
     echo "eco/fix.sh: no base tree in $base (sh eco/apply.sh builds revision B's)" >&2

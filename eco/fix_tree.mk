@@ -4,7 +4,7 @@ REVA1 := build/reva1/src
 REVB1 := build/revb1/src
 REVA1_STAMP := build/reva1/applied.stamp
 REVB1_STAMP := build/revb1/applied.stamp
-FIX_SOURCES := $(shell find rtl tb model tests doc signoff constraints flow tools runs views eco -type f ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*') Makefile design.json
+FIX_SOURCES := $(shell find rtl tb model tests doc signoff constraints flow tools runs views designs eco -type f ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*') Makefile design.json
 
 .PHONY: reva1 revb1 fix-test fix-bench
 reva1: $(REVA1_STAMP)

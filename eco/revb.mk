@@ -1,7 +1,7 @@
 # Revision B tree, its tests and its sign-off bench, for inclusion by the Makefile
 REVB := build/revb/src
 REVB_STAMP := build/revb/applied.stamp
-REVB_SOURCES := $(shell find rtl tb model tests doc signoff constraints flow tools runs views eco -type f ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*') Makefile design.json
+REVB_SOURCES := $(shell find rtl tb model tests doc signoff constraints flow tools runs views designs eco -type f ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*') Makefile design.json
 
 .PHONY: revb revb-test revb-bench
 revb: $(REVB_STAMP)

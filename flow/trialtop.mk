@@ -1,0 +1,102 @@
+# Trial top: the hand-off views of A1 and B1 in a top, built in each revision's tree and signed off there
+
+TRIAL_REVISION ?= a1
+TOP_BUILD := build/trialtop
+TOP_VIEWS := views/revision_$(TRIAL_REVISION)
+
+.PHONY: trial-top trial-top-layout trial-top-synth trial-top-floorplan trial-top-grid trial-top-route
+
+include tools/trialtop.mk
+
+$(TOP_BUILD)/%.inputs: FORCE $$(TOP_INPUTS_$$*)
+	@mkdir -p $(TOP_BUILD)
+	@$(STAMP) $@ $(TOP_INPUTS_$*) -- "TRIAL_REVISION=$(TRIAL_REVISION)" "PLATFORM_DIR=$(PLATFORM_DIR)" \
+		"LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)"
+
+TOP_LAYOUT := flow/trialtop/settings.tcl tools/trialtop_stage.tcl \
+	$(TOP_VIEWS)/upmixer.lef $(TOP_VIEWS)/upmixer_slow.lib $(TOP_VIEWS)/upmixer_fast.lib
+TOP_INPUTS_1_synth = rtl/trialtop.sv tools/trialtop_synth.tcl $(TOP_VIEWS)/upmixer.lef $(TOP_VIEWS)/upmixer_slow.lib
+TOP_INPUTS_2_floorplan = $(TOP_BUILD)/1_synth.v $(TOP_LAYOUT) flow/trialtop/floorplan.py flow/trialtop/floorplan.tcl
+TOP_INPUTS_3_grid = $(TOP_BUILD)/2_floorplan.odb $(TOP_LAYOUT) flow/trialtop/grid.tcl
+TOP_INPUTS_4_route = $(TOP_BUILD)/3_grid.odb $(TOP_LAYOUT) flow/trialtop/route.tcl
+TOP_INPUTS_5_finish = $(TOP_BUILD)/4_route.odb $(TOP_LAYOUT) flow/trialtop/finish.tcl flow/trialtop/merge_gds.py \
+	build/flow/rev$(TRIAL_REVISION)/9_fix.gds
+
+# Stages run through the top's own entry and write into the top's folder.
+$(TOP_BUILD)/%.odb: BUILD = $(TOP_BUILD)
+$(TOP_BUILD)/%.odb: STAGE_ENTRY = $(TOP_STAGE_ENTRY)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.inputs
+	python3 flow/trialtop/floorplan.py --lef $(TOP_VIEWS)/upmixer.lef --out $(TOP_BUILD)/2_floorplan_plan
+	$(call top_pnr,2_floorplan,flow/trialtop/floorplan.tcl)
+
+$(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/3_grid.inputs
+	$(call top_pnr,3_grid,flow/trialtop/grid.tcl)
+
+$(TOP_BUILD)/4_route.odb: $(TOP_BUILD)/4_route.inputs
+	$(call top_pnr,4_route,flow/trialtop/route.tcl)
+
+$(TOP_BUILD)/5_finish.odb: $(TOP_BUILD)/5_finish.inputs
+	$(call top_pnr,5_finish,flow/trialtop/finish.tcl)
+	BLOCK_GDS=build/flow/rev$(TRIAL_REVISION)/9_fix.gds BLOCK_LEF=$(TOP_VIEWS)/upmixer.lef \
+		$(PYTHON_EXE) flow/trialtop/merge_gds.py $(TOP_BUILD)/5_finish.def $(TOP_BUILD)/5_finish.gds
+
+trial-top-synth: $(TOP_BUILD)/1_synth.v
+trial-top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+trial-top-grid: $(TOP_BUILD)/3_grid.odb
+trial-top-route: $(TOP_BUILD)/4_route.odb
+trial-top-layout: $(TOP_BUILD)/5_finish.odb
+
+# Own checks on the routed top: every block pin reached on its layer, and the feedthrough's tracks and the V9
+# vias. The self-test runs each once on a spoiled copy.
+trial-top-checks: $(TOP_BUILD)/5_finish.odb
+	python3 flow/trialtop/pin_access.py --lef $(TOP_VIEWS)/upmixer.lef --def $(TOP_BUILD)/5_finish.def \
+		--label "trial top $(TRIAL_REVISION)" | tee $(TOP_BUILD)/pin_access.txt
+	python3 flow/trialtop/tracks.py --plan $(TOP_BUILD)/2_floorplan_plan.json --def $(TOP_BUILD)/5_finish.def \
+		--label "trial top $(TRIAL_REVISION)" | tee $(TOP_BUILD)/tracks.txt
+
+SPOILED_TOP := $(TOP_BUILD)/spoiled
+trial-top-selftest: $(TOP_BUILD)/5_finish.odb
+	@mkdir -p $(SPOILED_TOP)
+	python3 flow/trialtop/spoil_def.py shift $(TOP_BUILD)/5_finish.def $(SPOILED_TOP)/shifted.def
+	$(call expect_failure,block moved 24 nm off the track grid,python3 flow/trialtop/pin_access.py \
+		--lef $(TOP_VIEWS)/upmixer.lef --def $(SPOILED_TOP)/shifted.def --label shifted,off the track grid)
+	python3 flow/trialtop/spoil_def.py cut $(TOP_BUILD)/5_finish.def $(SPOILED_TOP)/cut.def port_buffer_clk_net
+	$(call expect_failure,wiring to the clock pin cut,python3 flow/trialtop/pin_access.py \
+		--lef $(TOP_VIEWS)/upmixer.lef --def $(SPOILED_TOP)/cut.def --label cut,unreached clk)
+	python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); \
+		[entry.update(track=round(entry["track"] + 0.08, 4)) for entry in plan["feedthrough"] if entry["beside"] == "VDD"]; \
+		json.dump(plan, open(sys.argv[2], "w"))' $(TOP_BUILD)/2_floorplan_plan.json $(SPOILED_TOP)/plan.json
+	$(call expect_failure,planned track beside VDD one track off,python3 flow/trialtop/tracks.py \
+		--plan $(SPOILED_TOP)/plan.json --def $(TOP_BUILD)/5_finish.def --label spoiled,not on its planned first track)
+	@echo "SELFTEST PASS the pin-access and track checks failed on every spoiled input"
+
+# Picture of the routed top, supply nets hidden
+trial-top-picture: $(TOP_BUILD)/5_finish.odb
+	@mkdir -p $(TOP_BUILD)/logs
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" BLOCK_LEF=$(TOP_VIEWS)/upmixer.lef PICTURE_MARGIN=2 \
+		PICTURE_WIDTH=900 PICTURE_DEF=$(TOP_BUILD)/5_finish.def PICTURE=$(TOP_BUILD)/trialtop_plain.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/trialtop/picture.tcl \
+		> $(TOP_BUILD)/logs/picture.log 2>&1
+	magick $(TOP_BUILD)/trialtop_plain.png -colors 64 PNG8:$(TOP_BUILD)/trialtop.png
+
+# Both trial tops from the repository root: each revision's tree, its top's layout and own checks, the
+# top's whole sign-off run (which needs the block's own passing run under build/signoff, from make
+# signoff), then flat timing against the views and the buffer table. Fails unless both end SIGNOFF PASS.
+TRIAL_TREE_a1 := build/reva1/src
+TRIAL_TREE_b1 := build/revb1/src
+TRIAL_JOBS ?= 4
+
+.PHONY: trial-top-checks trial-top-selftest trial-top-picture $(addprefix trial-top-,a1 b1)
+trial-top: trial-top-a1 trial-top-b1
+
+$(addprefix trial-top-,a1 b1): trial-top-%:
+	$(MAKE) rev$*
+	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+		build/signoff/upmixer-$*/report.json \
+		|| (echo "trial-top: the block's own sign-off run build/signoff/upmixer-$* has not passed (make signoff)"; exit 1)
+	$(MAKE) -C $(TRIAL_TREE_$*) trial-top-layout trial-top-checks trial-top-selftest TRIAL_REVISION=$*
+	cd $(TRIAL_TREE_$*) && signoff run signoff/trialtop.toml -D revision=$* -j $(TRIAL_JOBS) \
+		--out ../../signoff/trialtop-$* > ../../signoff/trialtop-$*.log 2>&1; tail -1 ../../signoff/trialtop-$*.log
+	@tail -1 build/signoff/trialtop-$*.log | grep -q '^SIGNOFF PASS'
+	$(MAKE) trialtop-ports-$* trialtop-buffers-$*
