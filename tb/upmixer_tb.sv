@@ -54,8 +54,18 @@ module upmixer_tb;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
+`ifdef TRIALTOP
+  logic [63:0]  thru_in = '0;
+  wire  [63:0]  thru_out;
+`endif
 
+`ifdef TRIALTOP
+  trialtop dut (
+    .thru_in         (thru_in),
+    .thru_out        (thru_out),
+`else
   upmixer dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .ref_tick        (ref_tick),
@@ -89,6 +99,38 @@ module upmixer_tb;
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
+
+`ifdef TRIALTOP
+  // Feedthrough check
+  // A walking one and then a walking zero, so that every bit rises and falls.
+  // All 64 outputs are compared at each step to catch a stuck or swapped bit.
+  // Gate netlists have zero-delay cells, so each step waits briefly to settle.
+  localparam realtime THRU_SETTLE_NS = 0.1;
+  // The count is a module variable because the simulator lost a block-local
+  // one across the delays.
+  bit thru_checked = 1'b0;
+  int thru_wrong_steps = 0;
+
+  initial begin : feedthrough_check
+    logic [63:0] base;
+    for (int level = 0; level < 2; level++) begin
+      base = (level == 0) ? '0 : '1;
+      for (int position = 0; position <= 64; position++) begin
+        thru_in = (position < 64) ? base ^ (64'd1 << position) : base;
+        #(THRU_SETTLE_NS);
+        for (int b = 0; b < 64; b++)
+          if (thru_out[b] !== thru_in[b]) begin
+            note_failure($sformatf("feedthrough bit %0d: thru_out %h for thru_in %h", b, thru_out, thru_in));
+            thru_wrong_steps = thru_wrong_steps + 1;
+            break;
+          end
+      end
+    end
+    if (thru_wrong_steps == 0)
+      $display("NOTE feedthrough: every bit of thru_out followed thru_in up and down");
+    thru_checked = 1'b1;
+  end
+`endif
 
   // Run settings
   string test_name;
@@ -647,6 +689,10 @@ module upmixer_tb;
   task automatic finish_run();
     if (run_over)
       forever @(posedge clk);
+`ifdef TRIALTOP
+    if (!thru_checked)
+      note_failure("feedthrough check unfinished at the end of the run");
+`endif
     run_over = 1'b1;
     $display("NOTE %0d reset releases, %0d commands and %0d fs_in beats taken in the first cycle after one",
              releases, first_cycle_commands, first_cycle_beats);
