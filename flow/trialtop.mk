@@ -47,13 +47,21 @@ trial-top-grid: $(TOP_BUILD)/3_grid.odb
 trial-top-route: $(TOP_BUILD)/4_route.odb
 trial-top-layout: $(TOP_BUILD)/5_finish.odb
 
-# Own checks on the routed top: every block pin reached on its layer, and the feedthrough's tracks and the V9
-# vias. The self-test runs each once on a spoiled copy.
+# Own checks on the routed top: every block pin reached on its layer, the feedthrough's tracks and the V9
+# vias, and the top's drop. The self-test runs each once on a spoiled input.
 trial-top-checks: $(TOP_BUILD)/5_finish.odb
 	python3 flow/trialtop/pin_access.py --lef $(TOP_VIEWS)/upmixer.lef --def $(TOP_BUILD)/5_finish.def \
 		--label "trial top $(TRIAL_REVISION)" | tee $(TOP_BUILD)/pin_access.txt
 	python3 flow/trialtop/tracks.py --plan $(TOP_BUILD)/2_floorplan_plan.json --def $(TOP_BUILD)/5_finish.def \
 		--label "trial top $(TRIAL_REVISION)" | tee $(TOP_BUILD)/tracks.txt
+	$(TOP_DROP) --label "trial top $(TRIAL_REVISION)" | tee $(TOP_BUILD)/top_drop.txt
+
+# The top's share of the drop, with the block's current at its V9 crossings as its own sign-off run drew it.
+# It stands in for sign-off's drop at this level, which draws the block's whole current at one node.
+BLOCK_RUN := ../../signoff/upmixer-$(TRIAL_REVISION)
+TOP_DROP = python3 flow/trialtop/top_drop.py --def $(TOP_BUILD)/5_finish.def --lef $(TOP_VIEWS)/upmixer.lef \
+	--config signoff/trialtop.toml --block-power $(BLOCK_RUN)/power/instances.tsv \
+	--block-def build/flow/rev$(TRIAL_REVISION)/9_fix.def --block-limits signoff/upmixer.limits.toml
 
 SPOILED_TOP := $(TOP_BUILD)/spoiled
 trial-top-selftest: $(TOP_BUILD)/5_finish.odb
@@ -69,7 +77,8 @@ trial-top-selftest: $(TOP_BUILD)/5_finish.odb
 		json.dump(plan, open(sys.argv[2], "w"))' $(TOP_BUILD)/2_floorplan_plan.json $(SPOILED_TOP)/plan.json
 	$(call expect_failure,planned track beside VDD one track off,python3 flow/trialtop/tracks.py \
 		--plan $(SPOILED_TOP)/plan.json --def $(TOP_BUILD)/5_finish.def --label spoiled,not on its planned first track)
-	@echo "SELFTEST PASS the pin-access and track checks failed on every spoiled input"
+	$(call expect_failure,Pad straps fed at the outline's edges alone,$(TOP_DROP) --edges-only --label "edges only",(at most 1.5))
+	@echo "SELFTEST PASS the pin-access, track and drop checks failed on every spoiled input"
 
 # Picture of the routed top, supply nets hidden
 trial-top-picture: $(TOP_BUILD)/5_finish.odb

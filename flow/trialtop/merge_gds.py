@@ -17,6 +17,10 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + [os.environ["BLOCK_LEF"]]
     options.lefdef_config.read_lef_with_def = False
+    # The kit's layer map stops at M9 and V9, and the top's supply straps and pins are on Pad (96).
+    mapping = options.lefdef_config.layer_map.to_string()
+    options.lefdef_config.layer_map = db.LayerMap.from_string(
+        mapping + "\nPad : 96/0\nPad.LABEL : 96/2\nPad.PIN : 96/251")
 
     layout = db.Layout()
     layout.read(def_path, options)

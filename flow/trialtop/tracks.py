@@ -73,25 +73,21 @@ def main():
     # V9 arrays by net, with their cuts
     special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
     vias = {}
-    definitions = dict(re.findall(r"^\s*-\s+(via9_10\S*)\s.*?\+\s+ROWCOL\s+(\d+\s+\d+)", text, re.M | re.S))
+    definitions = {name: body.count("RECT V9 ") for name, body in re.findall(r"^\s*-\s+(V9_ARRAY\S*)(.*?);\s*$", text, re.M | re.S)}
     if special:
         for body in re.split(r"\n\s*-\s+", special.group(1))[1:]:
             net = body.split()[0]
-            for via in re.findall(r"\)\s+(via9_10\S*)", body):
-                rows_cols = definitions.get(via)
-                cuts = 1
-                if rows_cols:
-                    rows_count, columns = (int(v) for v in rows_cols.split())
-                    cuts = rows_count * columns
-                arrays, total = vias.get(net, (0, 0))
-                vias[net] = (arrays + 1, total + cuts)
+            for x, via in re.findall(r"\(\s*(\d+)\s+\d+\s*\)\s+(V9_ARRAY\S*)", body):
+                where = "block" if plan["block"][0] < int(x) / scale < plan["block"][2] else "margin"
+                arrays, total = vias.get((net, where), (0, 0))
+                vias[(net, where)] = (arrays + 1, total + definitions[via])
 
     print(f"{args.label}: feedthrough crossings over the block")
     print(f"{'bit':>4} {'gap':>4} {'x (um)':>9} {'nearest':>8} {'spacing (um)':>13}  planned")
     for bit, gap, x, net, spacing, beside in rows:
         print(f"{bit:4} {gap:4} {x:9.3f} {net:>8} {spacing:13.3f}  {('first track beside ' + beside) if beside else ''}")
-    for net in sorted(vias):
-        print(f"V9 {net}: {vias[net][0]} arrays, {vias[net][1]} cuts")
+    for net, where in sorted(vias):
+        print(f"V9 {net} onto the {where}'s M9 straps: {vias[(net, where)][0]} arrays, {vias[(net, where)][1]} cuts")
     if not vias:
         failures.append("no V9 array on any supply net")
     if failures:
