@@ -4,12 +4,13 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 set layout $::env(VIEW_LAYOUT)
 set final [expr {[info exists ::env(VIEW_FINAL)] ? $::env(VIEW_FINAL) : "8_finish"}]
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$layout/$final.spef"}]
 
 # The parasitics come first, so that the register is chosen on them. They are read again behind the
 # constraints, since a load set after them is timed wrongly until then.
 read_db $layout/$final.odb
 layout_settings
-read_spef $layout/$final.spef
+read_spef $spef
 read_sdc $::env(VIEW_SDC)
 # The plain copy leaves the port drivers to the top, so they come back from the source to compare the two.
 if {[info exists ::env(VIEW_DRIVERS)]} {
@@ -19,7 +20,7 @@ if {[info exists ::env(VIEW_DRIVERS)]} {
     }
     close $source
 }
-read_spef $layout/$final.spef
+read_spef $spef
 
 if {[info exists ::env(VIEW_REFERENCE)]} {
     set words [at_mean_arrival clk]

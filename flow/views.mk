@@ -1,4 +1,7 @@
 # Hand-off views of both revisions: abstract LEF, Liberty at each corner, netlist, SPEF, plain SDC and GDS
+# The timing views take the parasitics as sign-off extracts them, from the final DEF in OpenROAD with the
+# kit's via resistances. The layout tool's own extraction of the database read up to 13 ps apart at a port
+# of the trial top.
 
 include tools/views.mk
 
@@ -23,7 +26,7 @@ FINAL_SCRIPT_a1 := eco/metal_fix.tcl
 FINAL_SCRIPT_b1 := eco/metal_fix.tcl
 REVISIONS := a b a1 b1
 final = $(or $(FINAL_$(1)),8_finish)
-VIEW_SCRIPTS := flow/views.mk flow/views.tcl flow/view_reference.tcl flow/views.py flow/settings.tcl \
+VIEW_SCRIPTS := flow/views.mk flow/views.tcl flow/view_reference.tcl flow/views.py flow/settings.tcl flow/extract.tcl \
 	tools/session.tcl tools/views.mk tools/tools.mk constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl $(MACRO_LIBS_FAST)
 
 .PHONY: views views-update views-check views-selftest liberty-check $(addprefix liberty-check-,$(REVISIONS)) \
@@ -44,32 +47,40 @@ views-one: $(VIEWS_OUT)/revision_$(VIEWS_REVISION)/MANIFEST
 # changed flow script never reroutes a revision from this target.
 $(MANIFESTS:MANIFEST=views.inputs): $(VIEWS_OUT)/revision_%/views.inputs: FORCE $(MACRO_LIBS_FAST)
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(foreach type,odb spef v gds,$(LAYOUT_$*)/$(call final,$*).$(type)) $(VIEW_SCRIPTS) -- \
+	@$(STAMP) $@ $(foreach type,odb def spef v gds,$(LAYOUT_$*)/$(call final,$*).$(type)) $(VIEW_SCRIPTS) -- \
 		"PLATFORM_DIR=$(PLATFORM_DIR)" "LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)"
 
 # Plain SDC of one mode, which must time the layout as its source does
 define view_constraints
 	$(call view_session,views_reference_$(2),flow/view_reference.tcl,VIEW_LAYOUT=$(LAYOUT_$(1)) VIEW_FINAL=$(call final,$(1)) \
-		VIEW_SDC=constraints/$(2).sdc VIEW_REFERENCE=$(BUILD)/reference_$(2).txt VIEW_SLACK=$(BUILD)/slack_$(2).txt)
+		VIEW_SPEF=$(BUILD)/extracted.spef VIEW_SDC=constraints/$(2).sdc VIEW_REFERENCE=$(BUILD)/reference_$(2).txt VIEW_SLACK=$(BUILD)/slack_$(2).txt)
 	python3 flow/views.py sdc --source constraints/$(2).sdc --reference $(BUILD)/reference_$(2).txt \
 		--run $(RUN_$(1)) --out $(BUILD)/upmixer_$(2).sdc
 	$(call view_session,views_plain_$(2),flow/view_reference.tcl,VIEW_LAYOUT=$(LAYOUT_$(1)) VIEW_FINAL=$(call final,$(1)) \
-		VIEW_SDC=$(BUILD)/upmixer_$(2).sdc VIEW_DRIVERS=constraints/$(2).sdc VIEW_SLACK=$(BUILD)/slack_$(2)_plain.txt)
+		VIEW_SPEF=$(BUILD)/extracted.spef VIEW_SDC=$(BUILD)/upmixer_$(2).sdc VIEW_DRIVERS=constraints/$(2).sdc VIEW_SLACK=$(BUILD)/slack_$(2)_plain.txt)
 	python3 flow/views.py same $(BUILD)/slack_$(2).txt $(BUILD)/slack_$(2)_plain.txt
 endef
 
 $(MANIFESTS): BUILD = $(@D)
 $(MANIFESTS): $(VIEWS_OUT)/revision_%/MANIFEST: $(VIEWS_OUT)/revision_%/views.inputs
 	rm -f $@
+	@mkdir -p $(@D)/logs
+	EXTRACT_DEF=$(LAYOUT_$*)/$(call final,$*).def EXTRACT_SPEF=$(@D)/extracted.spef \
+		openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(@D)/logs/extract.log 2>&1 \
+		|| (tail -5 $(@D)/logs/extract.log; exit 1)
 	$(call view_constraints,$*,func)
 	$(call view_constraints,$*,shift)
-	$(call view_session,views_slow,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_FINAL=$(call final,$*) VIEW_CORNER=slow)
-	$(call view_session,views_typical,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_FINAL=$(call final,$*) VIEW_CORNER=typical)
+	$(call view_session,views_slow,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_FINAL=$(call final,$*) VIEW_CORNER=slow \
+		VIEW_SPEF=$(@D)/extracted.spef)
+	$(call view_session,views_typical,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_FINAL=$(call final,$*) VIEW_CORNER=typical \
+		VIEW_SPEF=$(@D)/extracted.spef)
 	python3 flow/views.py abstract --source $(@D)/upmixer_blocked.lef --blocked $(ABSTRACT_BLOCKED) \
 		--open $(ABSTRACT_OPEN) --out $(@D)/upmixer.lef
-	$(call view_session,views_fast,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_FINAL=$(call final,$*) VIEW_CORNER=fast)
+	$(call view_session,views_fast,flow/views.tcl,VIEW_LAYOUT=$(LAYOUT_$*) VIEW_FINAL=$(call final,$*) VIEW_CORNER=fast \
+		VIEW_SPEF=$(@D)/extracted.spef)
 	python3 flow/views.py collect --layout $(LAYOUT_$*) --run $(RUN_$*) --revision $(REVISION_$*) \
-		--final $(call final,$*) --stage-script $(or $(FINAL_SCRIPT_$*),flow/finish.tcl) --tool $(PNR_TOOL) --out $(@D)
+		--final $(call final,$*) --stage-script $(or $(FINAL_SCRIPT_$*),flow/finish.tcl) --tool $(PNR_TOOL) \
+		--spef $(@D)/extracted.spef --out $(@D)
 
 # Committed copies of the abstract, the timing views and the constraints, which sign-off compares
 # with the built ones
@@ -92,7 +103,8 @@ endef
 
 define liberty_corner
 	$(call view_session,liberty_flat_$(2),tests/checks/liberty_ports.tcl,LIBERTY_SIDE=flat VIEW_CORNER=$(2) \
-		VIEW_LAYOUT=$(LAYOUT_$(1)) VIEW_FINAL=$(call final,$(1)) LIBERTY_REPORT=$(BUILD)/flat_$(2).txt)
+		VIEW_LAYOUT=$(LAYOUT_$(1)) VIEW_FINAL=$(call final,$(1)) VIEW_SPEF=$(VIEWS_OUT)/revision_$(1)/extracted.spef \
+		LIBERTY_REPORT=$(BUILD)/flat_$(2).txt)
 	$(LIBERTY_PORTS) constraints --sdc $(VIEWS_OUT)/revision_$(1)/upmixer_func.sdc --drivers constraints/func.sdc \
 		--flat $(BUILD)/flat_$(2).txt --out $(BUILD)/wrapper_$(2).sdc
 	$(call liberty_view,liberty_view_$(2),$(2),$(VIEWS_OUT)/revision_$(1)/upmixer_$(2).lib,revision_$(1),$(BUILD)/view_$(2).txt)

@@ -4,12 +4,13 @@ set ::clock_tree_built 1
 set corner $::env(VIEW_CORNER)
 set layout $::env(VIEW_LAYOUT)
 set final [expr {[info exists ::env(VIEW_FINAL)] ? $::env(VIEW_FINAL) : "8_finish"}]
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$layout/$final.spef"}]
 
 read_db $layout/$final.odb
 # The views' constraints leave out the port drivers, which would otherwise be counted into every arc.
 read_sdc $::env(BUILD)/upmixer_func.sdc
 layout_settings
-read_spef $layout/$final.spef
+read_spef $spef
 
 write_timing_model -corner $corner -library_name upmixer_$corner $::env(BUILD)/upmixer_$corner.lib
 

@@ -56,13 +56,14 @@ close $report
 if {$::env(LIBERTY_SIDE) eq "flat"} {
     set ::clock_tree_built 1
     set final [expr {[info exists ::env(VIEW_FINAL)] ? $::env(VIEW_FINAL) : "8_finish"}]
+    set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$::env(VIEW_LAYOUT)/$final.spef"}]
     read_db $::env(VIEW_LAYOUT)/$final.odb
     layout_settings
     # The parasitics come first, as in sign-off, so that the budgets' register is chosen on them. They
     # are read again behind the constraints, since a load set after them is timed wrongly until then.
-    read_spef $::env(VIEW_LAYOUT)/$final.spef
+    read_spef $spef
     read_sdc constraints/func.sdc
-    read_spef $::env(VIEW_LAYOUT)/$final.spef
+    read_spef $spef
 
     # Clock arrival at the register that the port budgets count from, early and late
     set words [at_mean_arrival clk]
