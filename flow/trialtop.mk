@@ -7,6 +7,7 @@ TOP_VIEWS := views/revision_$(TRIAL_REVISION)
 .PHONY: trial-top trial-top-layout trial-top-synth trial-top-floorplan trial-top-grid trial-top-route
 
 include tools/trialtop.mk
+include flow/trialtop/timing.mk
 
 $(TOP_BUILD)/%.inputs: FORCE $$(TOP_INPUTS_$$*)
 	@mkdir -p $(TOP_BUILD)

@@ -140,7 +140,7 @@ def main():
         buffers.append({"port": name, "name": f"port_buffer_{re.sub(r'[][]', '_', name).strip('_')}",
                         "cell": "BUFx2_ASAP7_75t_R", "x": bx, "y": by})
 
-    # The clock's buffer is a clock cell of the same drive
+    # The clock gets a BUFx4, for a sharp edge at the block's clock pin
     for buffer in buffers:
         if buffer["port"] == "clk":
             buffer["cell"] = "BUFx4_ASAP7_75t_R"
