@@ -108,9 +108,9 @@
  ``+test=levels``                         levels      No stalls.
  ``+test=tones``                          tones       No stalls.
 +``+test=transient``                      transient   No stalls. The transient detector on two pairs.
- ``+test=pairs``                          pairs       No stalls. In the first phase every pair is
-                                                      commanded just before its job, so a command lost
-                                                      for any single pair leaves its job uncommanded and
+ ``+test=pairs``                          pairs       ``fs_out_ready`` high 50% of cycles, with no long
+                                                      stalls, so the output FIFO stops pass 1 at issue
+                                                      at other bins in each job, some just before bin
 --- a/design.json
 +++ b/design.json
 @@ -67,7 +67,8 @@

@@ -63,6 +63,16 @@ def steady_tone(samples, bin_index, left_db, right_db):
     return signal
 
 
+def quadrature_tone(samples, bin_index, level_db):
+    """Left a cosine and right a sine of one bin, so the cross-power is mostly imaginary."""
+    amplitude = FULL_SCALE * 10 ** (level_db / 20)
+    signal = []
+    for n in range(samples):
+        angle = 2 * math.pi * bin_index * n / model.POINTS + 0.3
+        signal.append((to_sample(amplitude * math.cos(angle)), to_sample(amplitude * math.sin(angle))))
+    return signal
+
+
 def edge_tones(rng, samples):
     """DC and Nyquist tones in both channels over incoherent noise."""
     signal = []
@@ -276,6 +286,12 @@ def levels_case(case):
     steady = Stream(steady_tone(4 * model.HALF, 40, -6.0, -56.0))
     for _ in range(3):
         case.stream_job(53, steady)
+
+    # Near full scale the second hop's context brings imaginary cross-power
+    # exponents of 32 and more, which no other case sends in.
+    quadrature = Stream(quadrature_tone(4 * model.HALF, 40, -1.0))
+    for _ in range(2):
+        case.stream_job(54, quadrature)
 
 
 def tones_case(case):

@@ -1115,11 +1115,16 @@ module upmixer_tb;
 
   // The pairs case runs 512 jobs, far beyond the usual cycle limit. Every
   // pair must be listed in done.hex and reported as often as it is listed.
+  // fs_out_ready is high on half the cycles, without long stalls. The output
+  // FIFO then fills during pass 1 and stops the pass at issue, each job at
+  // other bins, so some jobs stop just before bin 256.
   task automatic run_pairs();
     int listed [256];
     int wrong;
     int first_wrong;
     cycle_limit = 3200000;
+    set_stalls(0, 50, 100);
+    out_stall_max = 0;
     initial_reset();
     build_program("pairs", "");
     for (int p = 0; p < 256; p++)
