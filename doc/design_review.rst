@@ -6,11 +6,13 @@ The architecture was reviewed against the requirements before design work
 started, by working concrete cases through it, and again later by a second
 reading of the plan. The plan for release 1.1 (supply feed, spare cells and
 abstract) was reviewed the same way, and so was the plan for release 1.2
-(the metal-only fix of the completion stamp's range). Each finding below
+(the metal-only fix of the completion stamp's range), and so was the plan of
+the trial top that puts the hand-off views of A1 and B1 to use. Each finding below
 gives the failing case, its severity, what the design does about it and the
 test or run that covers it. Findings R1 to R12 come from the first review,
-S1 to S6 from the second, G1 to G9 from the review of release 1.1 and H1 to
-H7 from the review of release 1.2.
+S1 to S6 from the second, G1 to G9 from the review of release 1.1, H1 to
+H7 from the review of release 1.2 and T1 to T5 from the review of the trial
+top.
 
 First review
 ============
@@ -346,3 +348,79 @@ Release 1.2 review
      - Each tree takes the release 1.2 patches after its own, with a
        separate patch for each tree where a hunk differs.
      - Building both metal-fix trees in ``make signoff``.
+
+Trial top review
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - T1
+     - A top without registers counts its port budgets from the ``clk``
+       port, while the block's timing view carries its clock insertion
+       (273.1 ps at SS and 162.0 ps at FF in A1's view). Every input with
+       a minimum delay of 0 then fails hold at FF by about 150 ps, and a
+       flat run, which counts from a register inside the block, cannot
+       agree with the view-based one. A bound on ``rst_n`` and
+       ``ref_tick`` with ``-ignore_clock_latency`` reads 145 to 240 ps too
+       kind through the view.
+     - serious
+     - Both runs count the budgets from a virtual clock whose latency is
+       the clock's arrival at the block's reference register at the
+       session's corner. The asynchronous bound takes off the latency of
+       the synchronizer's first stage that the view's setup arc carries.
+     - Run record Trial top, section Timing: the port comparison of the
+       flat and view-based runs at every port, corner and mode of A1 and
+       B1, and its failure on a spoiled view.
+   * - T2
+     - Ports wired straight to the block's pins have no buffer, so
+       sign-off's electrical check fails about 350 of them, and "a buffer
+       at each end at most" lets a feedthrough bit have none.
+     - serious
+     - One ``BUFx2_ASAP7_75t_R`` beside each block pin for every top port,
+       one at each end of every feedthrough bit, and a clock buffer on
+       ``clk``. The locked budgets take 30 ps off for buffer and wire.
+     - ``electrical`` in both trial runs, and the record's table of buffer
+       and wire delay at SS with every port over 30 ps.
+   * - T3
+     - The top's drop check solves only the top's grid with the block's
+       current at its straps, so a lock at 3% would pass a top at 2.9%
+       beside a block at 1.35%. The block's worst feed phases put the
+       ``VDD`` and ``VSS`` crossings 0.144 um apart, under Pad's spacing.
+     - serious
+     - The lock holds the top's grid to 1.5% per rail, beside the block's
+       own 1.5%. The trial places its Pad straps at legal phases, and the
+       block's worst-phase figure stays an upper bound.
+     - ``ir`` in both trial runs and the own drop check that stands in for
+       it (run record Trial top, section Supply), with block, top and sum
+       per rail.
+   * - T4
+     - With the outline placed around the block at an arbitrary margin,
+       the top's M5 tracks miss the block's 24 nm pins by a fraction of a
+       pitch, and a pin that cannot be reached for that reason cannot be
+       told from a fault of the abstract, whose M4 and M5 obstruction
+       also covers the pin shapes.
+     - serious
+     - The block's origin lies on 8.64 um, a common multiple of the row
+       height and every track pitch, and the integration notes give the
+       rule. An unreached pin is classed as off the track grid or covered
+       by the abstract. Two feedthrough bits run on the first legal tracks
+       1.0 um from a ``VDD`` and a ``VSS`` strap.
+     - ``routing`` in both trial runs, the pin-access and track checks and
+       their self-tests (run record Trial top, section Pins and tracks).
+   * - T5
+     - With no port budgets in the lock the ``sdc`` check has no bar, and
+       the project's own figures would become it. The block's own entries
+       leave no room for the stand-in buffer, and 50% each way in shift
+       leaves the feedthrough below zero at 200 MHz.
+     - serious
+     - The lock holds ``fs_*`` 550 ps, ``job_*`` 370 ps, the other ports
+       46.7% (func) and 49.4% (shift), the feedthrough 300 ps at each end
+       (func) and 45% (shift), driver ``BUFx2_ASAP7_75t_R`` and 4 fF.
+     - ``sdc`` and ``slack`` in both trial runs.

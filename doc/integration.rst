@@ -122,6 +122,17 @@ chain's ``scan_out[i]`` lies 0.576 um east of its ``scan_in[i]``, which is at
 x = 9.612 + 13.728 i um, except that chain 5 moves to 80.652 um to clear the
 clock pins.
 
+The top must place the block at R0 with its origin on a multiple of 8.64 um
+from the top's own origin, in x and in y. That is 32 rows of 0.27 um and the
+least common multiple of the kit's track pitches from M1 to Pad (0.036,
+0.048, 0.064 and 0.08 um, with the offsets of the platform's track file
+counted from the die's origin). Every pin then lies on one of the top's own
+tracks, the M5 pins at x = 0.012 + 0.048 k and the M4 pins at
+y = 0.012 + 0.048 k, and the M9 straps keep the M9 track grid below. M4 and
+M5 take wires on their tracks alone, so a block placed off this grid has
+pins that no top wire can reach. The trial top (section Trial top) placed
+the block at (8.64, 8.64) um.
+
 Supplies
 --------
 
@@ -209,9 +220,9 @@ The block's M9 track grid is x = 0.116 + 0.08 k um. Each of the ten gaps
 holds the same count, and the 1.2 um gap inside each pair holds none. An own
 check (``make abstract-check``) holds each revision's abstract to its GDS
 both ways: every M9 shape of the layout lies inside a pin of its own net, and
-the abstract has no M9 obstruction outside the straps. No top has been built
-on this abstract, so V9 vias onto the straps and top wires in the gaps are
-untried.
+the abstract has no M9 obstruction outside the straps. The trial top (section
+Trial top) ran 64 wires over the block in these gaps, two of them on the first
+legal tracks beside a strap of each net, and joined every strap to Pad by V9.
 
 Clock
 -----
@@ -505,6 +516,77 @@ utilization figure keeps its definition (the scan netlist's cell area before
 placement repair over the 28,210 um2 of core outside the macros) and does not
 count the spares: 48.97% in revision A and 49.04% in B, or 49.22% and 49.29%
 with them (floorplan check of each revision's final run).
+
+Trial top
+---------
+
+We built a trial top around A1 and around B1 to put these notes to use before
+a chip team does. It holds the block as released (its abstract, timing views
+and GDS), one stand-in buffer beside every pin, a 64-bit feedthrough over the
+block on M9, Pad straps that feed the block through V9, and nothing else.
+Both tops were routed with no router violation, and the run record Trial top
+gives every figure below.
+
+==============================  ==============================================
+Item                            What the trial showed
+==============================  ==============================================
+Outline                         243.0 x 179.82 um with the block at
+                                (8.64, 8.64) um, the placement grid of
+                                section Pins
+Pins                            all 352 reached on their own layer, 54 on M4
+                                and 298 on M5, every one on the top's tracks.
+                                The abstract's obstruction covers every pin
+                                shape, and the router reached them anyway.
+M9 over the block               64 wires between the straps, the nearest
+                                1.056 um from a ``VDD`` strap and 1.064 um
+                                from a ``VSS`` strap (the first legal tracks)
+V9 from Pad                     157 arrays on the block's straps, 80 of
+                                ``VDD`` and 77 of ``VSS``, every crossing of
+                                a Pad strap with a strap of its net
+Drop, top's share               0.92% (``VDD``) and 1.22% (``VSS``) in A1,
+                                0.94% and 1.22% in B1, with the Pad straps fed
+                                as below
+Port timing                     flat and view-based slack within 0.56 ps at
+                                every port, corner and mode
+==============================  ==============================================
+
+Three findings change what a top must do.
+
+* The kit's DRC deck takes V9 cuts of exactly 40 nm (or bars of 40 by
+  120 nm), while the technology LEF's V9 rule generates 32 nm cuts and its
+  fixed via is 100 nm square. Both fail ``V9.W.1`` at every cut. The trial
+  draws its own arrays: 40 nm cuts on a 100 nm pitch, 20 nm inside both
+  edges of the M9 strap and of the Pad strap, 1,344 cuts at a full crossing
+  of an 8.4 um Pad strap.
+* Pad straps fed only where they leave the outline cannot carry the block's
+  current. At 0.401 ohm a square (sign-off's figure for Pad) the top's share
+  reads 9.7% (``VDD``) and 10.0% (``VSS``) with every Pad strap fed at both
+  ends, against the 1.5% left to the top. The supply must reach the Pad
+  straps over the block as well: fed at both ends and at four columns 48 um
+  apart along every strap, the trial reads 0.92% and 1.22%. A chip's bumps or
+  upper grid must land on the straps at about that spacing, which is what the
+  50 milliohm of section IR drop and power comes to in practice.
+* The port budgets count from the clock's arrival at the block's reference
+  register, so a top without registers of its own times its ports against
+  a virtual clock with that arrival as its latency (the arrival at the
+  block's ``clk`` pin plus the block's own latency at that pin's slew), and a
+  top with registers balances its tree to it. The bound on ``rst_n`` and
+  ``ref_tick`` through the views must lose the first stage's latency, about
+  240 ps at SS (section Port budgets).
+
+The stand-in ``BUFx2_ASAP7_75t_R`` takes about 30 ps at SS into a block
+input and 40 to 45 ps into an output's 4 fF, so the 30 ps that the top's
+budgets leave for it is short by up to 15 ps at the outputs. The top's
+timing still passed at every corner.
+
+The trial also found two faults in the hand-off itself, both mended (run
+record Trial top). The timing views had been written with the layout tool's
+own extraction, which put the flat and view-based slack of a top port up to
+13 ps apart against sign-off's extraction. They are now written with the
+parasitics that sign-off extracts (section Timing views of the views' notes).
+And the RTL's own port checks could fire before the first reset when a top
+simulates the block as RTL from a random start, as sign-off does. In A1 and
+B1 they now wait for a reset of 8 cycles.
 
 Metal fix of release 1.2
 ------------------------
