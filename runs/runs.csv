@@ -19,3 +19,8 @@ spares,revision A with spare cells and release 1.0's grid,cts,90947,15298,13815,
 1.2-b,revision B in release 1.2's clean clone (release 1.1's layout rebuilt),finish,90663,15347,,221.3x158.2,49.0,11.3,0,27.9,6.0,17.0,6.5,24.9,6.2,17,0,release-1.2.rst,PASS
 1.2-a1,revision A1: metal fix of 1.2-a's routed database,metal fix,90947,15298,,221.3x158.2,49.0,,,,,24.1,7.5,33.0,7.2,,0,metal-fix.rst,PASS
 1.2-b1,revision B1: metal fix of 1.2-b's routed database,metal fix,90663,15347,,221.3x158.2,49.0,,,,,17.0,6.5,24.9,6.2,,0,metal-fix.rst,PASS
+tt-a1-1,trial top of A1: block at (8.64; 8.64) um in 243.0x179.82 um; the LEF rule's V9 arrays; GDS without Pad,finish,0,0,35.0,243.0x179.8,,,,,,,,,,0,0,trial-top.rst,FAIL (drc: V9.W.1 157810 markers; lvs: Pad missing from the GDS)
+tt-a1-2,trial top of A1: 8.4 um Pad straps; V9 arrays of 40 nm cuts; fed at both ends and four columns,finish,0,0,35.0,243.0x179.8,,,,,,,,33.0,25.8,0,0,trial-top.rst,FAIL (gatesim: RTL checks before reset; mutants 80%; ir: one-node block current)
+tt-b1-2,trial top of B1 as tt-a1-2,finish,0,0,35.0,243.0x179.8,,,,,,,,34.2,25.5,0,0,trial-top.rst,FAIL (gatesim; mutants 80%; ir)
+tt-b1-3,trial top of B1 on the views from sign-off extraction and the A1/B1 RTL checks after reset; two new stimuli,finish,0,0,35.0,243.0x179.8,,,,,,,,34.9,24.8,0,0,trial-top.rst,OPEN (ir: tool row)
+tt-a1-3,"trial top of A1 as tt-b1-3, on the release run's A1 block run and GDS",finish,0,0,35.0,243.0x179.8,,,,,,,,33.9,25.4,0,0,trial-top.rst,OPEN (ir: tool row)

@@ -59,3 +59,33 @@ upmixer-b1,setup_slack_ns,0.024857
 upmixer-b1,synth_cells,91406
 upmixer-b1,timed_endpoints,63942
 upmixer-b1,wire_length_um,623508
+trialtop-a1,bench_butterfly_lanes,2
+trialtop-a1,bench_pair_hop_cycles,5295
+trialtop-a1,cell_area_um2,35.0212
+trialtop-a1,core_area_um2,43240.8
+trialtop-a1,die_area_um2,43696.3
+trialtop-a1,excepted_endpoints,8
+trialtop-a1,exceptions,8
+trialtop-a1,hold_slack_ns,0.0254
+trialtop-a1,max_delays_ns,1.27596
+trialtop-a1,period_ns,0.888
+trialtop-a1,power_mw,156.591
+trialtop-a1,setup_slack_ns,0.033914
+trialtop-a1,synth_cells,64
+trialtop-a1,timed_endpoints,828
+trialtop-a1,wire_length_um,14619.2
+trialtop-b1,bench_butterfly_lanes,2
+trialtop-b1,bench_pair_hop_cycles,5295
+trialtop-b1,cell_area_um2,35.0212
+trialtop-b1,core_area_um2,43240.8
+trialtop-b1,die_area_um2,43696.3
+trialtop-b1,excepted_endpoints,8
+trialtop-b1,exceptions,8
+trialtop-b1,hold_slack_ns,0.024846
+trialtop-b1,max_delays_ns,1.28162
+trialtop-b1,period_ns,0.888
+trialtop-b1,power_mw,156.214
+trialtop-b1,setup_slack_ns,0.034903
+trialtop-b1,synth_cells,64
+trialtop-b1,timed_endpoints,828
+trialtop-b1,wire_length_um,14619.2

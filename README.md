@@ -55,7 +55,7 @@ the drop budget of 1.5% is the project's own goal in `signoff/upmixer.toml`.
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | Coverage, lines and branches | 90% | 98.3%, 96.6% | 98.5%, 96.7% | 98.3%, 96.7% | 98.5%, 96.9% |
 | Mutants caught, all and control | 85%, 70% | 90%, 90% | 90%, 90% | 90%, 90% | 90%, 90% |
-| Timing views against flat timing, every port | 2 ps | 0.59 ps | 0.62 ps | 0.59 ps | 0.62 ps |
+| Timing views against flat timing, every port | 2 ps | 0.59 ps | 0.62 ps | 0.59 ps | 0.62 ps (release 1.2; 0.60, 0.62, 0.60 and 0.62 ps against sign-off's extraction since, section Status) |
 | Power at the workload, TT | | 156.6 mW | 156.2 mW | 156.6 mW | 156.2 mW |
 
 The run record Worst paths of the release 1.2 layouts names the path behind
@@ -106,8 +106,9 @@ changed, is in the integration notes, section Physical integration. CI
 and unit tests) passed on a fresh clone of commit 7ac71f1 with an empty `HOME`
 in 20 minutes (9 steps).
 
-Since the release, only tests and documents have changed, so the figures
-above still stand for the release commit. The interface (section Reset) now
+After the release and before the trial top, only tests and documents
+changed, and the layouts have not changed since, so the figures above still
+stand for the release commit. The interface (section Reset) now
 gives the rule for a tick at the end of reset at the pins, and the job
 control unit test checks it on both sides of the boundary in A, A1 and B1.
 The release 1.2 patch's job control test gained stamps on the edges of the
@@ -117,6 +118,55 @@ specification's section Size says which throughput goal one lane would miss
 (run record Tests after release 1.2: tick at reset and stamp unit). CI
 passed on a fresh clone of commit 300f6c7, which holds these changes, with an
 empty `HOME` in 20 minutes (9 steps, the lock compared).
+
+## Trial top
+
+A trial top puts the hand-off views of A1 and B1 to use: the block as
+released in a 243.0 x 179.82 um outline at (8.64, 8.64) um, one stand-in
+`BUFx2_ASAP7_75t_R` beside every block pin, 64 feedthrough bits routed over
+the block on M9, and Pad straps that feed the block through V9 (run record
+Trial top, picture `doc/trialtop.png`). `make trial-top` builds it in each
+metal-fix tree and signs it off with `signoff/trialtop.toml`. Neither
+`make signoff` nor CI runs it. The figures below come from the trial runs in
+the working build at commit 87b97e1, on the layouts, RTL and views of that
+commit's release run (section Status).
+
+| Item | Limit | A1 | B1 |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, open: `ir` (a `tool:` row) | SIGNOFF OPEN, 29 passed, open: `ir` (a `tool:` row) |
+| Block pins reached from the top | all, on M4 and M5 | 352 (54 on M4, 298 on M5) | 352 (54, 298) |
+| Feedthrough over the block on M9 | first legal tracks beside a strap of each net | bits 35 and 36 at 1.056 um from `VDD` and 1.064 um from `VSS` | same |
+| V9 onto the block's straps | every crossing, 21.6 um apart | 157 arrays (80 `VDD`, 77 `VSS`) | same |
+| Top's drop, own check (sign-off's stands in `pending`) | 1.5% per rail | 0.92% (`VDD`), 1.22% (`VSS`) | 0.94%, 1.22% |
+| Block's drop plus the top's | 3% per rail | 2.27%, 2.56% | 2.28%, 2.55% |
+| Flat against view-based port slack, every corner and mode | 2 ps | 0.50 ps | 0.56 ps |
+| Setup, hold slack of the top's ports | 0 ps or better | +33.9 ps, +25.4 ps | +34.9 ps, +24.8 ps |
+| Pair-hop cycles through the top | 5,500 | 5,295 | 5,295 |
+
+The trial found two faults in the hand-off, both mended in release 1.3: the
+timing views had been written with the layout tool's own extraction, which
+put a port's flat and view-based slack up to 13 ps apart against sign-off's
+extraction, and the RTL's port checks judged registers before the first
+reset, so a top's gate simulation from a random start failed at time 0. It
+also showed that a top must feed the Pad straps over the block and not only
+at the outline's edges (9.7% and 10.0% fed at the ends alone), and that the
+kit's V9 rule and DRC deck disagree on the cut size. The integration notes,
+section Trial top, say what a top must do.
+
+A trial top on the views of A1 and B1 (section Trial top) found two faults
+in the hand-off, and commit 87b97e1 mends both for release 1.3. The timing
+views of all four revisions are now written with the parasitics that
+sign-off extracts, and the views' own port check puts them within 0.60 ps
+(A, A1) and 0.62 ps (B, B1) of flat timing on that extraction. The RTL's
+port checks of A1 and B1 wait for a reset of 8 cycles. No layout, netlist
+or mask changed. The release run of 1.3, one `make signoff` on a fresh clone
+of 87b97e1, built every layout byte for byte as release 1.2 and gave
+`SIGNOFF PASS` for A (30 passed) and A1 (31 passed), but revision B's
+sign-off run was killed when the machine ran out of memory (run record
+Release 1.3 run from a clean clone). Release 1.3 is therefore not cut, the
+release table stays at 1.2, and B's run on the new views is open. CI
+(`bash .ci/run`) passed on a fresh clone of 87b97e1 with an empty `HOME` in
+21 minutes (9 steps, the lock compared).
 
 Open items (the first two are the project's own rows in `signoff/pending`,
 each with its figure):
@@ -136,8 +186,16 @@ each with its figure):
   power and the IR drop are estimates with a 10% derate. LVS on ASAP7 traces
   metal to the cells' pins and extracts no device, the macros have no
   layout, and DRC runs on the windows that sign-off samples.
-* No top has been built on the abstract, so V9 vias onto the straps and top
-  wiring on M9 are untried.
+* Sign-off's drop at the trial top draws the block's whole current at one
+  node, so its `VDD` figure (5.1%) stands in `signoff/pending` as a `tool:`
+  row, and the own check `flow/trialtop/top_drop.py` stands in for it
+  (0.92% and 1.22% in A1, section Trial top).
+* The trial top's stand-in buffer takes 40 to 45 ps into an output's 4 fF at
+  SS, where the locked budgets leave 30 ps for it. Timing still passes, but a
+  chip's driver of that size needs up to 15 ps more than the budgets allow.
+* A and B keep the RTL checks that judge registers before the first reset,
+  since their sources are frozen. Only A1 and B1, which a chip takes, wait
+  for a reset.
 * The drop's worst feed phase comes from a scan over one pitch in steps,
   on the layout before the spare cells were added.
 * Five mutants survive within the bars: three change only a hold path or a
@@ -181,6 +239,7 @@ Release 1.2 from a clean clone).
 | `make -C build/reva1/src metal-fix RUN=reva1 FIX_BASE=../../flow/main` | the change list and the metal-only stage on revision A's routed database (B1: `FIX_BASE=../../revb/src/build/flow/revb`) |
 | `make views` | hand-off views of all four revisions in `build/views/revision_a`, `revision_b`, `revision_a1` and `revision_b1` |
 | `make signoff` | A and B to GDS, their metal fixes A1 and B1, the views, a whole sign-off run of each (two side by side), and the own checks on each final layout, ending with a summary of every verdict |
+| `make trial-top` | after `make signoff`: the trial tops of A1 and B1 in their trees, their own checks and self-tests, a whole sign-off run of each, the flat port comparison and the buffer table |
 | `make scan-check`, `xprop-check`, `targets-check`, `pins-check`, `views-check` | the project's own checks beside sign-off, one at a time |
 | `make check`, `abstract-check`, `abstract-selftest` | floorplan check with the spare clusters; the abstract against its GDS, and that check on two spoiled abstracts |
 | `make ir-split` | the static drop of a final layout split by layer, with a sign-off run's instance power |
