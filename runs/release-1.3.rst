@@ -41,9 +41,12 @@ own checks              liberty, floorplan, abstract, pins and masks checks
 ======================  ======================================================  =========
 
 The run ended ``BLOCK FAIL: 42 of 43 steps passed; failed: signoff-b`` after
-152.6 minutes. A second ``make signoff`` on the same clone, which reruns only
-the failed step, was started at once; this record was written before it
-ended.
+152.6 minutes. A second ``make signoff`` on the same clone ran revision A's
+sign-off again (``SIGNOFF PASS upmixer-a: 30 passed``, 50.6 minutes) and B's
+beside it, and the kernel killed B's run out of memory once more, 9.0 minutes
+in, while A1's trial top was being signed off in the working build. That
+second run was then stopped. Revision B's sign-off on the new views needs
+the machine to itself, or at most one other sign-off run beside it.
 
 Revision B's layout is release 1.2's, but its views changed with the new
 extraction, so its own sign-off run is what release 1.3 still needs. B1's

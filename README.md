@@ -161,9 +161,9 @@ sign-off extracts, and the views' own port check puts them within 0.60 ps
 port checks of A1 and B1 wait for a reset of 8 cycles. No layout, netlist
 or mask changed. The release run of 1.3, one `make signoff` on a fresh clone
 of 87b97e1, built every layout byte for byte as release 1.2 and gave
-`SIGNOFF PASS` for A (30 passed) and A1 (31 passed), but revision B's
-sign-off run was killed when the machine ran out of memory (run record
-Release 1.3 run from a clean clone). Release 1.3 is therefore not cut, the
+`SIGNOFF PASS` for A (30 passed), A1 (31 passed) and B1 (31 passed), but
+revision B's sign-off run was killed when the machine ran out of memory,
+twice (run record Release 1.3 run from a clean clone). Release 1.3 is therefore not cut, the
 release table stays at 1.2, and B's run on the new views is open. CI
 (`bash .ci/run`) passed on a fresh clone of 87b97e1 with an empty `HOME` in
 21 minutes (9 steps, the lock compared).
