@@ -193,6 +193,15 @@ each with its figure):
 * The trial top's stand-in buffer takes 40 to 45 ps into an output's 4 fF at
   SS, where the locked budgets leave 30 ps for it. Timing still passes, but a
   chip's driver of that size needs up to 15 ps more than the budgets allow.
+* Release 1.3 is not cut. Revision B's sign-off run on the views rebuilt
+  with sign-off's extraction has not passed anywhere, since the release run
+  lost it out of memory twice. A, A1 and B1 passed on that run.
+* `make trial-top` has not been run as one command. Its steps ran one by
+  one in the working build (run record Trial top).
+* At the trial top the testbench catches 26 of sign-off's 30 mutants over
+  all modules and 14 of 20 in control logic, the latter exactly at the 70%
+  bar. The four survivors of the first draw are unobservable at the ports
+  (Top-level testbench, section Weaknesses).
 * A and B keep the RTL checks that judge registers before the first reset,
   since their sources are frozen. Only A1 and B1, which a chip takes, wait
   for a reset.
