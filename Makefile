@@ -39,7 +39,7 @@ export SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF* ICG*
 RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 STAMP := python3 flow/stamp.py
 
-.PHONY: all synth floorplan grid scan place cts route finish eco views early check picture test sizing equiv signoff tags clean FORCE
+.PHONY: all synth floorplan grid scan place cts route finish eco views early check picture test sizing equiv signoff memory-selftest tags clean FORCE
 all: finish
 
 include tools/tools.mk
@@ -132,13 +132,32 @@ picture: $(BUILD)/8_finish.odb
 		openroad -exit -no_init -no_splash flow/picture.tcl >> $(BUILD)/logs/picture.log 2>&1
 	magick $(BUILD)/layout_plain.png -colors 64 PNG8:doc/layout.png
 
-# Revisions A and B to GDS, their metal fixes A1 and B1, the views, one whole sign-off run each (two side by
-# side) and the own checks on each final layout. Ends with a summary of every verdict and fails when one fails.
+# Revisions A and B to GDS, their metal fixes A1 and B1, the views, one whole sign-off run each and the own
+# checks on each final layout. A step starts only while the measured peaks of the steps going and its own
+# fit in the memory available at the start (flow/memory.py, table flow/memory_peaks.csv). Ends with a summary
+# of every verdict and of each step's peak memory, and fails when one fails.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_PARALLEL ?= 2
 signoff:
-	python3 flow/signoff_block.py --threads $(THREADS) --jobs $(SIGNOFF_JOBS) --parallel $(SIGNOFF_PARALLEL) \
-		$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+	python3 flow/signoff_block.py --threads $(THREADS) --jobs $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+
+# Own tests of the memory rule: on this machine now, then on copies of /proc/meminfo. At 46 GiB the block's
+# runs go one at a time and the trial tops' two side by side; at 16 GiB a trial top's run is held back, and
+# a figure too small for a single run, or unreadable, fails.
+MEMORY_CASES := tests/cases/memory
+BLOCK_RUNS := signoff-a signoff-b signoff-a1 signoff-b1
+TRIAL_RUNS := signoff-trialtop-a1 signoff-trialtop-b1
+memory-selftest:
+	python3 flow/memory.py plan $(BLOCK_RUNS) $(TRIAL_RUNS)
+	python3 flow/memory.py plan --meminfo $(MEMORY_CASES)/meminfo_46g.txt --expect 1 $(BLOCK_RUNS)
+	python3 flow/memory.py plan --meminfo $(MEMORY_CASES)/meminfo_46g.txt --expect 2 $(TRIAL_RUNS)
+	python3 flow/memory.py plan --meminfo $(MEMORY_CASES)/meminfo_16g.txt --expect 1 $(TRIAL_RUNS)
+	$(call expect_failure,16 GiB where two trial runs are expected,python3 flow/memory.py plan \
+		--meminfo $(MEMORY_CASES)/meminfo_16g.txt --expect 2 $(TRIAL_RUNS),where 2 were expected)
+	$(call expect_failure,8 GiB for a block run,python3 flow/memory.py plan --meminfo $(MEMORY_CASES)/meminfo_8g.txt \
+		signoff-a,over the whole budget)
+	$(call expect_failure,meminfo without MemAvailable,python3 flow/memory.py plan \
+		--meminfo $(MEMORY_CASES)/meminfo_cut.txt signoff-a,gives no MemAvailable)
+	@echo "SELFTEST PASS the memory rule held a run back on less memory and failed on too little and on an unreadable figure"
 
 # Model tests and unit testbenches
 test:

@@ -2,17 +2,15 @@
 """Builds revisions A and B to GDS and their metal fixes A1 and B1, signs each off and runs the own checks on each final layout."""
 
 import argparse
-import hashlib
+import json
 import os
 import pathlib
-import subprocess
 import sys
 import threading
-import time
 
-from stamp import digest
+import memory
+from steps import ROOT, Step, run_group, summary
 
-ROOT = pathlib.Path(__file__).resolve().parents[1]
 REVB = "build/revb/src"
 FIX_TREES = {"a1": "build/reva1/src", "b1": "build/revb1/src"}
 STATE = pathlib.Path("build/signoff_block")
@@ -22,86 +20,31 @@ SIGNOFF_SOURCES = ["design.json", "rtl", "tb", "tests/cases", "constraints", "si
                    "views", "model/upmixer_model.py", "doc/specification.rst"]
 
 
-def digest_paths(root, names):
-    sha = hashlib.sha256()
-    for name in names:
-        path = root / name
-        if not path.exists():
-            sha.update(f"missing {name}\n".encode())
-            continue
-        files = sorted(p for p in path.rglob("*") if p.is_file()) if path.is_dir() else [path]
-        for file in files:
-            if "__pycache__" in file.parts:
-                continue
-            sha.update(f"{digest(file)}  {file.relative_to(root)}\n".encode())
-    return sha.hexdigest()
-
-
-class Step:
-    def __init__(self, name, command, cwd=".", inputs=None, needs=(), verdicts=None):
-        self.name = name
-        self.command = command
-        self.cwd = cwd
-        self.inputs = inputs
-        self.needs = needs
-        self.verdicts = verdicts
-        self.verdict = None
-        self.detail = ""
-
-    def passed(self, status, log):
-        # Sign-off exits 0 on OPEN and PARTIAL too, so its own last verdict decides.
-        if status != 0:
-            return False
-        if self.verdicts is None:
-            return True
-        lines = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("SIGNOFF ")]
-        return bool(lines) and lines[-1].startswith(self.verdicts)
-
-    def run(self, steps):
-        log = STATE / f"{self.name}.log"
-        blocked = [need for need in self.needs if steps[need].verdict != "pass"]
-        if blocked:
-            self.verdict, self.detail = "fail", f"not run, {', '.join(blocked)} did not pass"
-            return
-
-        # A step whose inputs and result are on record is kept
-        stamp = STATE / f"{self.name}.stamp"
-        key = None
-        if self.inputs is not None:
-            key = digest_paths(ROOT / self.cwd, self.inputs) + " " + " ".join(self.command)
-            if stamp.is_file() and stamp.read_text() == key and log.is_file():
-                self.verdict, self.detail = "pass", "kept, inputs unchanged: " + last_verdict(log)
-                return
-            stamp.unlink(missing_ok=True)
-
-        started = time.time()
-        with open(log, "w") as handle:
-            status = subprocess.run(self.command, cwd=ROOT / self.cwd, stdout=handle, stderr=subprocess.STDOUT).returncode
-        minutes = (time.time() - started) / 60
-        self.verdict = "pass" if self.passed(status, log) else "fail"
-        self.detail = f"{last_verdict(log)} ({minutes:.1f} min, exit {status}, log {log})"
-        if self.verdict == "pass" and key is not None:
-            stamp.write_text(key)
-
-
-def last_verdict(log):
-    words = ("SIGNOFF ", "SCAN ", "XPROP ", "SLVT ", "ASPECT ", "PINS ", "LIBERTY ", "MASKS ", "make: ***")
-    lines = [line.strip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
-    found = [line[:160] for line in lines if line.startswith(words)]
-    return "; ".join(found[-2:]) if found else (lines or ["(empty log)"])[-1][:160]
+def lock_judged(report):
+    """A whole run must have judged the locked limits and passed them."""
+    def judge():
+        if not report.is_file():
+            return f"{report} is missing"
+        checks = json.loads(report.read_text()).get("checks", {})
+        status = checks.get("lock", {}).get("status")
+        return None if status == "pass" else f"lock {status or 'not judged'}"
+    return judge
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--threads", type=int, default=8, help="threads of each layout run")
     parser.add_argument("--jobs", type=int, default=4, help="parallel jobs of each sign-off run")
-    parser.add_argument("--parallel", type=int, default=1, help="sign-off runs side by side")
     parser.add_argument("--only", help="sign-off groups or checks to run, while working; the verdict is then partial")
     args = parser.parse_args()
     only = ["--only", args.only] if args.only else []
     verdicts = ("SIGNOFF PASS", "SIGNOFF PARTIAL") if args.only else ("SIGNOFF PASS",)
     os.chdir(ROOT)
     STATE.mkdir(parents=True, exist_ok=True)
+    try:
+        admission = memory.Admission()
+    except memory.MemoryFault as error:
+        sys.exit(f"MEMORY FAIL {error}")
 
     make = ["make", "--no-print-directory"]
     half = max(1, args.threads // 2)
@@ -159,7 +102,8 @@ def main():
         needs = [revision["flow"], "views"] + ([f"synth-{name}"] if "base" in revision else [])
         add(f"signoff-{name}", ["signoff", "run", "signoff/upmixer.toml", *variant, "-j", str(args.jobs), *only,
                                 "--out", out],
-            cwd=tree, inputs=SIGNOFF_SOURCES + layout, needs=needs, verdicts=verdicts)
+            cwd=tree, inputs=SIGNOFF_SOURCES + layout, needs=needs, verdicts=verdicts,
+            report=None if args.only else lock_judged(ROOT / tree / out / "report.json"))
 
     # Own checks on each final layout
     for name, revision in revisions.items():
@@ -211,16 +155,9 @@ def main():
                 needs=[base["flow"], flow])
 
     def run(names):
-        workers = [threading.Thread(target=steps[name].run, args=(steps,)) for name in names]
-        for worker in workers:
-            worker.start()
-        for worker in workers:
-            worker.join()
-        for name in names:
-            print(f"{name:22} {steps[name].verdict.upper():5} {steps[name].detail}", flush=True)
+        run_group(steps, names, STATE, admission)
 
-    # The sign-off runs take most of the memory, so the checks run beside them one at a time, and at most
-    # --parallel sign-off runs go side by side.
+    # Every step waits until the memory rule admits it. The checks run one at a time beside the sign-off runs.
     run(["tree-b", "tree-a1"])
     run(["flow-a", "flow-b", "tree-b1", "synth-a1"])
     run(["synth-b1", "fix-a1", "fix-b1"])
@@ -228,20 +165,9 @@ def main():
     checks = [name for name in steps if "check" in name]
     side = threading.Thread(target=lambda: [run([name]) for name in checks])
     side.start()
-    signoffs = [name for name in steps if name.startswith("signoff-")]
-    for first in range(0, len(signoffs), args.parallel):
-        run(signoffs[first:first + args.parallel])
+    run([name for name in steps if name.startswith("signoff-")])
     side.join()
-
-    print("\nSummary")
-    for name, step in steps.items():
-        print(f"  {name:22} {step.verdict.upper():5} {step.detail}")
-    failed = [name for name, step in steps.items() if step.verdict != "pass"]
-    overall = "FAIL" if failed else "PARTIAL" if args.only else "PASS"
-    print(f"BLOCK {overall}: {len(steps) - len(failed)} of {len(steps)} steps passed"
-          + (f"; failed: {', '.join(failed)}" if failed else ""))
-    sys.exit(1 if failed else 0)
-
+    sys.exit(0 if summary(steps, admission, "BLOCK", partial=bool(args.only)) else 1)
 
 if __name__ == "__main__":
     main()

@@ -220,7 +220,8 @@ def test_cases_are_up_to_date(tmp_path):
                     "--output", str(tmp_path)], check=True)
     committed = os.path.join(ROOT, "tests", "cases")
     names = sorted(name for name in os.listdir(tmp_path))
-    assert names == sorted(name for name in os.listdir(committed) if name != "README.rst")
+    # memory/ holds the memory rule's hand-written inputs (tests/test_memory.py), which gen_cases.py does not write
+    assert names == sorted(name for name in os.listdir(committed) if name not in ("README.rst", "memory"))
     for name in names:
         files = sorted(os.listdir(tmp_path / name))
         assert files == sorted(os.listdir(os.path.join(committed, name)))
