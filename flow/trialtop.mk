@@ -81,32 +81,22 @@ trial-top-selftest: $(TOP_BUILD)/5_finish.odb
 	$(call expect_failure,Pad straps fed at the outline's edges alone,$(TOP_DROP) --edges-only --label "edges only",(at most 1.5))
 	@echo "SELFTEST PASS the pin-access, track and drop checks failed on every spoiled input"
 
-# Picture of the routed top, supply nets hidden
+# Picture of the routed top's supply from its merged GDS: the Pad straps hatched over the block's M9 straps,
+# the V9 arrays between them, and the top's own M4 and M5 wiring to the block's pins
 trial-top-picture: $(TOP_BUILD)/5_finish.odb
-	@mkdir -p $(TOP_BUILD)/logs
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" BLOCK_LEF=$(TOP_VIEWS)/upmixer.lef PICTURE_MARGIN=2 \
-		PICTURE_WIDTH=900 PICTURE_DEF=$(TOP_BUILD)/5_finish.def PICTURE=$(TOP_BUILD)/trialtop_plain.png \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/trialtop/picture.tcl \
-		> $(TOP_BUILD)/logs/picture.log 2>&1
-	magick $(TOP_BUILD)/trialtop_plain.png -colors 64 PNG8:$(TOP_BUILD)/trialtop.png
+	$(PYTHON_EXE) flow/trialtop/picture_supply.py --gds $(TOP_BUILD)/5_finish.gds --block upmixer \
+		--out $(TOP_BUILD)/trialtop_plain.png
+	magick $(TOP_BUILD)/trialtop_plain.png -font DejaVu-Sans -background black -fill white -pointsize 16 -gravity south \
+		-splice 0x28 -annotate +0+5 "Trial top $(call uppercase,$(TRIAL_REVISION)): Pad straps (magenta, hatched), V9 arrays (yellow), M9 (grey), top M4 and M5 (cyan, green), block outline (white)" \
+		-colors 64 PNG8:$(TOP_BUILD)/trialtop.png
 
-# Both trial tops from the repository root: each revision's tree, its top's layout and own checks, the
-# top's whole sign-off run (which needs the block's own passing run under build/signoff, from make
-# signoff), then flat timing against the views and the buffer table. Fails unless both end SIGNOFF PASS.
-TRIAL_TREE_a1 := build/reva1/src
-TRIAL_TREE_b1 := build/revb1/src
+# Both trial tops from the repository root (flow/trial_top.py): each revision's tree, its top's layout, own
+# checks, self-tests and picture, the top's whole sign-off run (which needs the block's own passing run under
+# build/signoff, from make signoff), then flat timing against the views and the buffer table with their
+# self-tests. A top's sign-off passes this step as SIGNOFF PASS, or as SIGNOFF OPEN with nothing open but
+# rows of signoff/pending whose reason is 'tool:'. Steps start as the memory rule of make signoff admits them.
 TRIAL_JOBS ?= 4
 
-.PHONY: trial-top-checks trial-top-selftest trial-top-picture $(addprefix trial-top-,a1 b1)
-trial-top: trial-top-a1 trial-top-b1
-
-$(addprefix trial-top-,a1 b1): trial-top-%:
-	$(MAKE) rev$*
-	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-		build/signoff/upmixer-$*/report.json \
-		|| (echo "trial-top: the block's own sign-off run build/signoff/upmixer-$* has not passed (make signoff)"; exit 1)
-	$(MAKE) -C $(TRIAL_TREE_$*) trial-top-layout trial-top-checks trial-top-selftest TRIAL_REVISION=$*
-	cd $(TRIAL_TREE_$*) && signoff run signoff/trialtop.toml -D revision=$* -j $(TRIAL_JOBS) \
-		--out ../../signoff/trialtop-$* > ../../signoff/trialtop-$*.log 2>&1; tail -1 ../../signoff/trialtop-$*.log
-	@tail -1 build/signoff/trialtop-$*.log | grep -q '^SIGNOFF PASS'
-	$(MAKE) trialtop-ports-$* trialtop-buffers-$*
+.PHONY: trial-top trial-top-checks trial-top-selftest trial-top-picture
+trial-top:
+	python3 flow/trial_top.py --jobs $(TRIAL_JOBS) --threads $(THREADS)

@@ -39,6 +39,27 @@ def read_report(path):
     return lines[0].split()[1], ports, crossings
 
 
+def signal_pins(lef):
+    """The block's signal pins, from its abstract: every PIN that is not a supply."""
+    path = Path(lef)
+    if not path.is_file():
+        fail(f"{path} is missing")
+    pins, name, supply = [], None, False
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            name, supply = words[1], False
+        elif words[:1] == ["USE"] and name and words[1].rstrip(";") in ("POWER", "GROUND"):
+            supply = True
+        elif name and words == ["END", name]:
+            if not supply:
+                pins.append(name)
+            name = None
+    if not pins:
+        fail(f"{path} names no signal pin")
+    return pins
+
+
 def grouped(names):
     """Bus bits folded into one entry each: fs_out_data[0:127] when they run without a gap."""
     buses, order = {}, []
@@ -76,9 +97,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--label", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--lef", required=True, help="the block's abstract, whose every signal pin the report must list")
     parser.add_argument("report")
     args = parser.parse_args()
     corner, ports, crossings = read_report(args.report)
+    listed = {name for name, *_ in ports}
+    missing = [pin for pin in signal_pins(args.lef) if pin not in listed]
+    if missing:
+        fail(f"{args.report} lists no buffer for {len(missing)} block pins: {', '.join(grouped(missing))}")
 
     port_rows = [(name, direction, cell, f"{delay:.1f}", f"{wire:.1f}", f"{delay + wire:.1f}", f"{outside:.1f}")
                  for name, direction, cell, delay, wire, outside in ports]

@@ -5,7 +5,6 @@ open_stage 3_grid
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m9 [[ord::get_db_tech] findLayer M9]
-set box [[$block findInst u_upmixer] getBBox]
 source $::env(BUILD)/2_floorplan_plan.tcl
 
 # Global route

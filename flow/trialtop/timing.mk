@@ -16,7 +16,8 @@ BLOCK_SIGNOFF_b1 ?= build/signoff/upmixer-b1
 .PHONY: trialtop-latency $(addprefix trialtop-latency-,$(TRIALTOP_REVISIONS)) \
 	trialtop-ports $(addprefix trialtop-ports-,$(TRIALTOP_REVISIONS)) \
 	$(addprefix trialtop-ports-sessions-,$(TRIALTOP_REVISIONS)) trialtop-ports-selftest \
-	trialtop-buffers $(addprefix trialtop-buffers-,$(TRIALTOP_REVISIONS))
+	trialtop-buffers $(addprefix trialtop-buffers-,$(TRIALTOP_REVISIONS)) \
+	$(addprefix trialtop-buffers-selftest-,$(TRIALTOP_REVISIONS))
 
 # Inner clock latencies of each revision's released layout, committed as constraints/trialtop_block_REV.tcl
 LATENCY_SLEWS := 0 5 10 20 30 40 60 80
@@ -83,8 +84,10 @@ $(addprefix trialtop-ports-sessions-,$(TRIALTOP_REVISIONS)): trialtop-ports-sess
 SPOILED_PORT := fs_in_valid
 SPOILED_TIMING := $(TRIALTOP_TIMING)/ports_spoiled
 
+# It takes the sessions of trialtop-ports-a1, which must have run.
 trialtop-ports-selftest: BUILD = $(SPOILED_TIMING)
-trialtop-ports-selftest: trialtop-ports-sessions-a1
+trialtop-ports-selftest:
+	@ls $(TRIALTOP_TIMING)/ports_a1/flat_func_slow.txt > /dev/null || (echo "run make trialtop-ports-a1 first"; exit 1)
 	@mkdir -p $(BUILD)
 	rm -f $(BUILD)/*.txt $(BUILD)/*.lib
 	$(PORTS) --label "revision A1, $(SPOILED_PORT) alone" --port $(SPOILED_PORT) $(TRIALTOP_TIMING)/ports_a1
@@ -107,4 +110,15 @@ $(addprefix trialtop-buffers-,$(TRIALTOP_REVISIONS)): trialtop-buffers-%:
 		BLOCK_LEF=views/revision_$*/upmixer.lef BLOCK_VIEW=views/revision_$*/upmixer_slow.lib \
 		BUFFERS_REPORT=$(BUILD)/buffers.txt)
 	python3 -B flow/trialtop/buffer_table.py --label "revision $(call uppercase,$*)" --out $(BUILD)/buffers.rst \
-		$(BUILD)/buffers.txt
+		--lef views/revision_$*/upmixer.lef $(BUILD)/buffers.txt
+
+# The buffer table once on its own report cut short, and once with a port left out
+$(addprefix trialtop-buffers-selftest-,$(TRIALTOP_REVISIONS)): BUILD = $(TRIALTOP_TIMING)/buffers_$*
+$(addprefix trialtop-buffers-selftest-,$(TRIALTOP_REVISIONS)): trialtop-buffers-selftest-%:
+	head -n -1 $(BUILD)/buffers.txt > $(BUILD)/buffers_cut.txt
+	$(call expect_failure,report without its end line,python3 -B flow/trialtop/buffer_table.py --label cut \
+		--out $(BUILD)/buffers_cut.rst --lef views/revision_$*/upmixer.lef $(BUILD)/buffers_cut.txt,cut short)
+	grep -v '^port fs_in_valid ' $(BUILD)/buffers.txt > $(BUILD)/buffers_short.txt
+	$(call expect_failure,report without fs_in_valid,python3 -B flow/trialtop/buffer_table.py --label short \
+		--out $(BUILD)/buffers_short.rst --lef views/revision_$*/upmixer.lef $(BUILD)/buffers_short.txt,fs_in_valid)
+	@echo "SELFTEST PASS the buffer table failed on a report cut short and on one without a port"

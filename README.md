@@ -119,15 +119,37 @@ specification's section Size says which throughput goal one lane would miss
 passed on a fresh clone of commit 300f6c7, which holds these changes, with an
 empty `HOME` in 20 minutes (9 steps, the lock compared).
 
+Release 1.3 mends the two faults that the trial top found (section Trial
+top). The timing views of all four revisions are written with the
+parasitics that sign-off extracts, and the views' own port check puts them
+within 0.60 ps (A, A1) and 0.62 ps (B, B1) of flat timing on that
+extraction. The RTL's port checks of A1 and B1 wait for a reset of 8 cycles.
+No layout, netlist or mask changed. Its first release run, on commit
+87b97e1, lost revision B's sign-off run out of memory twice while other
+sign-off runs went beside it (run record Release 1.3 run from a clean
+clone). `make signoff` and `make trial-top` now start a step only while the
+measured peak memory of the steps going and its own fit in the memory
+available at the start (`flow/memory.py`), and release 1.3 is cut only from
+one clean-clone run of both with the machine to itself. Until then the
+release table stays at 1.2.
+
 ## Trial top
 
 A trial top puts the hand-off views of A1 and B1 to use: the block as
 released in a 243.0 x 179.82 um outline at (8.64, 8.64) um, one stand-in
 `BUFx2_ASAP7_75t_R` beside every block pin, 64 feedthrough bits routed over
 the block on M9, and Pad straps that feed the block through V9 (run record
-Trial top, picture `doc/trialtop.png`). `make trial-top` builds it in each
-metal-fix tree and signs it off with `signoff/trialtop.toml`. Neither
-`make signoff` nor CI runs it. The figures below come from the trial runs in
+Trial top). `make trial-top` builds it in each metal-fix tree and signs it
+off with `signoff/trialtop.toml`. Neither `make signoff` nor CI runs it.
+
+![Trial top of A1: Pad straps over the block, V9 arrays onto its M9 straps](doc/trialtop.png)
+
+The picture (`make trial-top-picture`, drawn from the top's merged GDS)
+shows the trial top of A1: the block's outline in white with its M9 supply
+straps in grey, the top's 8.4 um Pad straps hatched in magenta across them,
+the V9 arrays in yellow at every crossing of a Pad strap with a block strap
+of its own net, and the top's own M4 and M5 wiring to the block's pins at
+the north, south and west edges. The figures below come from the trial runs in
 the working build at commit 87b97e1, on the layouts, RTL and views of that
 commit's release run (section Status).
 
@@ -143,30 +165,16 @@ commit's release run (section Status).
 | Setup, hold slack of the top's ports | 0 ps or better | +33.9 ps, +25.4 ps | +34.9 ps, +24.8 ps |
 | Pair-hop cycles through the top | 5,500 | 5,295 | 5,295 |
 
-The trial found two faults in the hand-off, both mended in release 1.3: the
-timing views had been written with the layout tool's own extraction, which
-put a port's flat and view-based slack up to 13 ps apart against sign-off's
-extraction, and the RTL's port checks judged registers before the first
-reset, so a top's gate simulation from a random start failed at time 0. It
-also showed that a top must feed the Pad straps over the block and not only
-at the outline's edges (9.7% and 10.0% fed at the ends alone), and that the
-kit's V9 rule and DRC deck disagree on the cut size. The integration notes,
-section Trial top, say what a top must do.
-
-A trial top on the views of A1 and B1 (section Trial top) found two faults
-in the hand-off, and commit 87b97e1 mends both for release 1.3. The timing
-views of all four revisions are now written with the parasitics that
-sign-off extracts, and the views' own port check puts them within 0.60 ps
-(A, A1) and 0.62 ps (B, B1) of flat timing on that extraction. The RTL's
-port checks of A1 and B1 wait for a reset of 8 cycles. No layout, netlist
-or mask changed. The release run of 1.3, one `make signoff` on a fresh clone
-of 87b97e1, built every layout byte for byte as release 1.2 and gave
-`SIGNOFF PASS` for A (30 passed), A1 (31 passed) and B1 (31 passed), but
-revision B's sign-off run was killed when the machine ran out of memory,
-twice (run record Release 1.3 run from a clean clone). Release 1.3 is therefore not cut, the
-release table stays at 1.2, and B's run on the new views is open. CI
-(`bash .ci/run`) passed on a fresh clone of 87b97e1 with an empty `HOME` in
-21 minutes (9 steps, the lock compared).
+The trial found two faults in the hand-off, and release 1.3 mends both
+(section Status): the timing views had been written with the layout tool's
+own extraction, which put a port's flat and view-based slack up to 13 ps
+apart against sign-off's extraction, and the RTL's port checks of A1 and B1
+judged registers before the first reset, so a top's gate simulation from a
+random start failed at time 0. It also showed that a top must feed the Pad
+straps over the block and not only at the outline's edges (9.7% and 10.0%
+fed at the ends alone), and that the kit's V9 rule and DRC deck disagree on
+the cut size. The integration notes, section Trial top, say what a top must
+do.
 
 Open items (the first two are the project's own rows in `signoff/pending`,
 each with its figure):
@@ -247,8 +255,9 @@ Release 1.2 from a clean clone).
 | `make reva1`, `make revb1` | builds the trees of the metal-fix revisions A1 and B1 in `build/reva1/src` and `build/revb1/src` from the release 1.2 patches; `make fix-test` runs their model and unit tests |
 | `make -C build/reva1/src metal-fix RUN=reva1 FIX_BASE=../../flow/main` | the change list and the metal-only stage on revision A's routed database (B1: `FIX_BASE=../../revb/src/build/flow/revb`) |
 | `make views` | hand-off views of all four revisions in `build/views/revision_a`, `revision_b`, `revision_a1` and `revision_b1` |
-| `make signoff` | A and B to GDS, their metal fixes A1 and B1, the views, a whole sign-off run of each (two side by side), and the own checks on each final layout, ending with a summary of every verdict |
-| `make trial-top` | after `make signoff`: the trial tops of A1 and B1 in their trees, their own checks and self-tests, a whole sign-off run of each, the flat port comparison and the buffer table |
+| `make signoff` | A and B to GDS, their metal fixes A1 and B1, the views, a whole sign-off run of each, and the own checks on each final layout, ending with a summary of every verdict and of each step's peak memory; a step starts only while its measured peak fits beside those going (`flow/memory.py`) |
+| `make memory-selftest` | the memory rule on this machine's `/proc/meminfo` and on smaller and unreadable figures |
+| `make trial-top` | after `make signoff`: the trial tops of A1 and B1 in their trees, their own checks, self-tests and picture, a whole sign-off run of each, the flat port comparison and the buffer table with their self-tests, under the same memory rule |
 | `make scan-check`, `xprop-check`, `targets-check`, `pins-check`, `views-check` | the project's own checks beside sign-off, one at a time |
 | `make check`, `abstract-check`, `abstract-selftest` | floorplan check with the spare clusters; the abstract against its GDS, and that check on two spoiled abstracts |
 | `make ir-split` | the static drop of a final layout split by layer, with a sign-off run's instance power |
