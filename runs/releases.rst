@@ -34,6 +34,10 @@ rev-b    4858c95   revision B signed off in revision A's outline
                    revisions' 1.1 layouts, signed off with A and B from one
                    ``make signoff`` on a clean clone beside the locked
                    limits (run record Release 1.2 from a clean clone)
+1.3      6d77bb1   release 1.3, the trial top's mends, all four
+                   revisions and both trial tops from one ``make
+                   signoff`` and one ``make trial-top`` on a clean clone
+                   (run record Release 1.3 run from a clean clone)
 =======  ========  =====================================================
 
 Revision A rebuilt from its tag

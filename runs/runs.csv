@@ -24,3 +24,9 @@ tt-a1-2,trial top of A1: 8.4 um Pad straps; V9 arrays of 40 nm cuts; fed at both
 tt-b1-2,trial top of B1 as tt-a1-2,finish,0,0,35.0,243.0x179.8,,,,,,,,34.2,25.5,0,0,trial-top.rst,FAIL (gatesim; mutants 80%; ir)
 tt-b1-3,trial top of B1 on the views from sign-off extraction and the A1/B1 RTL checks after reset; two new stimuli,finish,0,0,35.0,243.0x179.8,,,,,,,,34.9,24.8,0,0,trial-top.rst,OPEN (ir: tool row)
 tt-a1-3,"trial top of A1 as tt-b1-3, on the release run's A1 block run and GDS",finish,0,0,35.0,243.0x179.8,,,,,,,,33.9,25.4,0,0,trial-top.rst,OPEN (ir: tool row)
+1.3-a,revision A in release 1.3's clean clone (release 1.2's layout byte for byte; views on sign-off's extraction),finish,90947,15298,,221.3x158.2,49.0,12.4,0,19.9,5.0,24.1,7.5,33.0,7.2,22,0,release-1.3.rst,PASS
+1.3-b,revision B in release 1.3's clean clone (as 1.3-a),finish,90663,15347,,221.3x158.2,49.0,11.3,0,27.9,6.0,17.0,6.5,24.9,6.2,17,0,release-1.3.rst,PASS
+1.3-a1,revision A1 in release 1.3's clean clone (release 1.2's metal fix byte for byte; RTL checks after reset),metal fix,90947,15298,,221.3x158.2,49.0,,,,,24.1,7.5,33.0,7.2,,0,release-1.3.rst,PASS
+1.3-b1,revision B1 in release 1.3's clean clone (as 1.3-a1),metal fix,90663,15347,,221.3x158.2,49.0,,,,,17.0,6.5,24.9,6.2,,0,release-1.3.rst,PASS
+tt-a1-4,trial top of A1 in release 1.3's clean clone (make trial-top),finish,0,0,35.0,243.0x179.8,,,,,,,,33.9,25.4,0,0,release-1.3.rst,OPEN (ir: tool row)
+tt-b1-4,trial top of B1 in release 1.3's clean clone (make trial-top),finish,0,0,35.0,243.0x179.8,,,,,,,,34.9,24.8,0,0,release-1.3.rst,OPEN (ir: tool row)

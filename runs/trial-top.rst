@@ -16,6 +16,12 @@ working build. The working build's run of A1 was killed when the machine ran
 out of memory, so A1's whole run took the block's run and GDS of the release
 run's clean clone (run record Release 1.3 run from a clean clone), whose GDS
 equals the working build's by ``strmcmp``.
+Release 1.3's ``make trial-top``, one command on a fresh clone of commit
+6d77bb1 after that clone's ``make signoff``, laid both tops out again to the
+same DEF, and gave the same verdicts and the same pin, track, V9, drop,
+port, slack, buffer and mutant figures as the runs below; the other
+figures of this record were not compared (run record Release 1.3 run from
+a clean clone, section Trial tops).
 
 Outline and origin
 ==================

@@ -25,12 +25,15 @@ routed layout is in `doc/layout.png`.
 
 ## Targets and results
 
-The figures of all four revisions come from the release run of release 1.2:
-one `make signoff` on a clean clone of commit 7ac71f1 with an empty build folder
-(run record Release 1.2 from a clean clone). A and B are release 1.1's
-layouts, rebuilt there from the frozen sources, and A1 and B1 their metal
-fixes. The specification's limits are locked in `signoff/upmixer.limits.toml`;
-the drop budget of 1.5% is the project's own goal in `signoff/upmixer.toml`.
+The figures of all four revisions come from the release run of release 1.3:
+one `make signoff` on a fresh clone of commit 6d77bb1 with an empty build
+folder (run record Release 1.3 run from a clean clone). Every layout there
+is release 1.2's, byte for byte, and every figure below is as release 1.2's
+run gave it but the views' port check, which now times on sign-off's
+extraction. A and B are release 1.1's layouts, rebuilt from the frozen
+sources, and A1 and B1 their metal fixes. The specification's limits are
+locked in `signoff/upmixer.limits.toml`; the drop budget of 1.5% is the
+project's own goal in `signoff/upmixer.toml`.
 
 | Target | Limit | A | B | A1 | B1 |
 |---|---|---|---|---|---|
@@ -53,9 +56,9 @@ the drop budget of 1.5% is the project's own goal in `signoff/upmixer.toml`.
 | Pins against A, signal and supply | equal | reference | 352 signal and 2 supply pins equal | equal | equal |
 | Synthesized cells | 47,000 estimated, 141,000 allowed | 91,230 | 90,975 | 91,135 (patched RTL, for equivalence) | 91,406 |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| Coverage, lines and branches | 90% | 98.3%, 96.6% | 98.5%, 96.7% | 98.3%, 96.7% | 98.5%, 96.9% |
+| Coverage, lines and branches | 90% | 98.3%, 96.6% | 98.5%, 96.7% | 98.3%, 96.8% | 98.5%, 97.0% |
 | Mutants caught, all and control | 85%, 70% | 90%, 90% | 90%, 90% | 90%, 90% | 90%, 90% |
-| Timing views against flat timing, every port | 2 ps | 0.59 ps | 0.62 ps | 0.59 ps | 0.62 ps (release 1.2; 0.60, 0.62, 0.60 and 0.62 ps against sign-off's extraction since, section Status) |
+| Timing views against flat timing, every port, on sign-off's extraction | 2 ps | 0.60 ps | 0.62 ps | 0.60 ps | 0.62 ps |
 | Power at the workload, TT | | 156.6 mW | 156.2 mW | 156.6 mW | 156.2 mW |
 
 The run record Worst paths of the release 1.2 layouts names the path behind
@@ -67,22 +70,43 @@ A1 and B1 have the same worst paths as A and B.
 
 ## Status
 
-Release 1.2 (commit 7ac71f1) is signed off. From a clean clone placed beside
-the locked limits, with an empty build folder, `make signoff` built revisions
-A and B to GDS from the frozen sources, built the trees of A1 and B1 from the
-release 1.2 patches, ran the metal-fix stage on A's and B's routed databases
-and ended `BLOCK PASS: 43 of 43 steps passed` in 127 minutes. Each of the
-four whole sign-off runs gave SIGNOFF PASS with `lock` judged and passed:
-`SIGNOFF PASS upmixer-a: 30 passed`, `upmixer-b: 31 passed`,
-`upmixer-a1: 31 passed` and `upmixer-b1: 31 passed`. A1's and B1's runs hold their `[frozen]` table against the base layout (ports, pins, pin
-order, outline, base layers and clock tree), equivalence against the
-resynthesized patched RTL, and goals of no cell added, removed, resized or
-moved and at most the 21 and 22 nets of the change list rerouted. The
-project's own checks passed on all four final layouts, and the mask
-comparison found only M2 to M7 and V1 to V6 changed in each metal fix. A and
-B came out of that run byte for byte as release 1.1's clean clone built them,
-and release 1.1 still builds from its own commit to the same files (run
-record Release 1.2 from a clean clone).
+Release 1.3 (commit 6d77bb1) is signed off: all four revisions end
+SIGNOFF PASS, and its trial tops of A1 and B1 end SIGNOFF OPEN with nothing
+open but the `tool:` row of the top's drop (section Trial top). It mends the two faults that
+the trial top found (section Trial top): the timing views of all four
+revisions are written with the parasitics that sign-off extracts, and the
+RTL's port and queue checks of A1 and B1 wait for a reset of 8 cycles. No
+layout, netlist or mask changed. Its release run was one fresh clone of
+6d77bb1 beside the locked limits, with an empty build folder and the
+machine to itself, on which `make signoff THREADS=12 SIGNOFF_JOBS=4` and
+then `make trial-top THREADS=6` ran, each as one command (run record
+Release 1.3 run from a clean clone):
+
+* `make signoff` ended `BLOCK PASS: 43 of 43 steps passed` in 254 minutes, with
+  `SIGNOFF PASS upmixer-a: 30 passed`, `upmixer-b: 31 passed`,
+  `upmixer-a1: 31 passed` and `upmixer-b1: 31 passed`, `lock` judged and
+  passed in each. Every layout file came out byte for byte as release 1.2's,
+  each GDS equal by `strmcmp`, and the views' own port check puts the views
+  within 0.60 ps (A, A1) and 0.62 ps (B, B1) of flat timing on
+  sign-off's extraction.
+* `make trial-top` ended `TRIAL PASS: 13 of 13 steps passed` in 31
+  minutes, with `SIGNOFF OPEN trialtop-a1 (not signed off): 30 passed;
+  open: ir` and the same line for `trialtop-b1`: nothing open but the
+  `tool:` row of the top's drop. The own checks of both tops and their self-tests passed: pin access,
+  tracks and the top's drop, the port comparison and the buffer table.
+
+The release run's first attempt, on commit 87b97e1, lost revision B's
+sign-off run out of memory twice while other sign-off runs went beside it.
+`make signoff` and `make trial-top` now start a step only while the
+measured peak memory of the steps going and its own, each counted at 1.25
+times its peak, fit in the memory available at the start less 3 GiB
+(`flow/memory.py`, table `flow/memory_peaks.csv`). A block's sign-off run
+peaks at 18.8 to 22.5 GiB, so on this machine (46.5 GiB available) the
+four went one at a time, and the two trial tops' runs (7.5 and 7.9 GiB)
+side by side. `make memory-selftest` shows a trial top's run held back at
+16 GiB and fails at 8 GiB and on an unreadable `/proc/meminfo`. CI
+(`bash .ci/run`) passed on a fresh clone of 6d77bb1 with an empty `HOME` in
+21 minutes (10 steps, the lock compared).
 
 Erratum of release 1.1: in revisions A and B the completion stamp's cycle
 field counts units of 64 cycles and saturates 3.73 ms after the tick, so at
@@ -106,32 +130,10 @@ changed, is in the integration notes, section Physical integration. CI
 and unit tests) passed on a fresh clone of commit 7ac71f1 with an empty `HOME`
 in 20 minutes (9 steps).
 
-After the release and before the trial top, only tests and documents
-changed, and the layouts have not changed since, so the figures above still
-stand for the release commit. The interface (section Reset) now
-gives the rule for a tick at the end of reset at the pins, and the job
-control unit test checks it on both sides of the boundary in A, A1 and B1.
-The release 1.2 patch's job control test gained stamps on the edges of the
-256-cycle unit and a fault with the counter enabled a cycle early. The
-model's level sweep note now describes the rounding window, and the
-specification's section Size says which throughput goal one lane would miss
-(run record Tests after release 1.2: tick at reset and stamp unit). CI
-passed on a fresh clone of commit 300f6c7, which holds these changes, with an
-empty `HOME` in 20 minutes (9 steps, the lock compared).
-
-Release 1.3 mends the two faults that the trial top found (section Trial
-top). The timing views of all four revisions are written with the
-parasitics that sign-off extracts, and the views' own port check puts them
-within 0.60 ps (A, A1) and 0.62 ps (B, B1) of flat timing on that
-extraction. The RTL's port checks of A1 and B1 wait for a reset of 8 cycles.
-No layout, netlist or mask changed. Its first release run, on commit
-87b97e1, lost revision B's sign-off run out of memory twice while other
-sign-off runs went beside it (run record Release 1.3 run from a clean
-clone). `make signoff` and `make trial-top` now start a step only while the
-measured peak memory of the steps going and its own fit in the memory
-available at the start (`flow/memory.py`), and release 1.3 is cut only from
-one clean-clone run of both with the machine to itself. Until then the
-release table stays at 1.2.
+Release 1.2 (commit 7ac71f1) was signed off from one `make signoff` on a
+clean clone, `BLOCK PASS: 43 of 43 steps passed` in 127 minutes with the
+four runs SIGNOFF PASS (run record Release 1.2 from a clean clone). Its
+layouts are the ones release 1.3 rebuilt byte for byte.
 
 ## Trial top
 
@@ -144,26 +146,29 @@ off with `signoff/trialtop.toml`. Neither `make signoff` nor CI runs it.
 
 ![Trial top of A1: Pad straps over the block, V9 arrays onto its M9 straps](doc/trialtop.png)
 
-The picture (`make trial-top-picture`, drawn from the top's merged GDS)
+The picture (`make trial-top-picture`, drawn from the top's merged GDS in
+release 1.3's run)
 shows the trial top of A1: the block's outline in white with its M9 supply
 straps in grey, the top's 8.4 um Pad straps hatched in magenta across them,
 the V9 arrays in yellow at every crossing of a Pad strap with a block strap
 of its own net, and the top's own M4 and M5 wiring to the block's pins at
-the north, south and west edges. The figures below come from the trial runs in
-the working build at commit 87b97e1, on the layouts, RTL and views of that
-commit's release run (section Status).
+the north, south and west edges. The figures below come from release 1.3's run of
+`make trial-top` on a fresh clone of commit 6d77bb1 (section Status).
 
 | Item | Limit | A1 | B1 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, open: `ir` (a `tool:` row) | SIGNOFF OPEN, 29 passed, open: `ir` (a `tool:` row) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 30 passed, open: `ir` (a `tool:` row) | SIGNOFF OPEN, 30 passed, open: `ir` (a `tool:` row) |
+| Sign-off's own top drop (`tool:` row) | 1.5% per rail | `VDD` 5.14% (36 mV at the block's centre), `VSS` 0.52% | 5.13% (35.9 mV), 0.52% |
 | Block pins reached from the top | all, on M4 and M5 | 352 (54 on M4, 298 on M5) | 352 (54, 298) |
 | Feedthrough over the block on M9 | first legal tracks beside a strap of each net | bits 35 and 36 at 1.056 um from `VDD` and 1.064 um from `VSS` | same |
 | V9 onto the block's straps | every crossing, 21.6 um apart | 157 arrays (80 `VDD`, 77 `VSS`) | same |
-| Top's drop, own check (sign-off's stands in `pending`) | 1.5% per rail | 0.92% (`VDD`), 1.22% (`VSS`) | 0.94%, 1.22% |
+| Top's drop, own check in place of sign-off's | 1.5% per rail | 0.92% (`VDD`), 1.22% (`VSS`) | 0.94%, 1.22% |
 | Block's drop plus the top's | 3% per rail | 2.27%, 2.56% | 2.28%, 2.55% |
 | Flat against view-based port slack, every corner and mode | 2 ps | 0.50 ps | 0.56 ps |
 | Setup, hold slack of the top's ports | 0 ps or better | +33.9 ps, +25.4 ps | +34.9 ps, +24.8 ps |
 | Pair-hop cycles through the top | 5,500 | 5,295 | 5,295 |
+| Stand-in buffer and wire over the 30 ps allowance | 30 ps a port (the locked budgets) | 220 of 351 data ports | 212 of 351 |
+| Mutants caught at the top, all and control | 85%, 70% | 86.7%, 70% | 86.7%, 70% |
 
 The trial found two faults in the hand-off, and release 1.3 mends both
 (section Status): the timing views had been written with the layout tool's
@@ -201,11 +206,11 @@ each with its figure):
 * The trial top's stand-in buffer takes 40 to 45 ps into an output's 4 fF at
   SS, where the locked budgets leave 30 ps for it. Timing still passes, but a
   chip's driver of that size needs up to 15 ps more than the budgets allow.
-* Release 1.3 is not cut. Revision B's sign-off run on the views rebuilt
-  with sign-off's extraction has not passed anywhere, since the release run
-  lost it out of memory twice. A, A1 and B1 passed on that run.
-* `make trial-top` has not been run as one command. Its steps ran one by
-  one in the working build (run record Trial top).
+* The memory rule samples each step's resident memory every half second,
+  so a shorter peak can escape it; the 25% margin is meant to cover that.
+  In release 1.3's run B1 peaked 5% above the figure it was counted at.
+  With a block run at up to 22.5 GiB, the four block runs go one at a
+  time on this machine and `make signoff` takes over four hours.
 * At the trial top the testbench catches 26 of sign-off's 30 mutants over
   all modules and 14 of 20 in control logic, the latter exactly at the 70%
   bar. The four survivors of the first draw are unobservable at the ports
@@ -237,12 +242,15 @@ any clone.
 | `1.0` | 45a0c68 | release 1.0: both revisions signed off from one `make signoff` on a clean clone |
 | `1.1` | 6c898c8 | release 1.1: new base layers for integration (drop budget at the top's feed, spare cells, abstract open on M9) |
 | `1.2` | 7ac71f1 | release 1.2: metal-only fix of the completion stamp's range (revisions A1 and B1) on 1.1's base layers |
+| `1.3` | 6d77bb1 | release 1.3: the trial top's mends (views on sign-off's extraction, A1's and B1's RTL checks after reset), all four revisions SIGNOFF PASS and both trial tops open only on the `tool:` row, from one `make signoff` and one `make trial-top` on a clean clone |
 
 Revision A rebuilds from its tag to identical layout files and its recorded
 figures (run record Release points and revision A from its tag). Release 1.0
 rebuilds from its commit to the same layout files for both revisions (run
 record Release 1.1 from a clean clone), and so does release 1.1 (run record
-Release 1.2 from a clean clone).
+Release 1.2 from a clean clone). Release 1.3 rebuilt release 1.2's layouts
+of all four revisions byte for byte (run record Release 1.3 run from a
+clean clone).
 
 ## Building and testing
 
