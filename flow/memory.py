@@ -240,14 +240,18 @@ def main():
     if Path(args.keep).is_file():
         rows = {step: (peak, measured) for step, (peak, measured) in read_peaks(args.keep).items()
                 if measured != "provisional"}
-    found = 0
+    # make signoff and make trial-top share step names (tree-a1, tree-b1), so a step recorded in several
+    # folders keeps its largest peak
+    measured = {}
     for folder in args.folders:
         for record in sorted(Path(folder).glob("*.memory.json")):
             data = json.loads(record.read_text())
             if data["exit"] != 0:
                 continue
-            rows[record.name.removesuffix(".memory.json")] = (data["peak_tree_gib"], args.measured)
-            found += 1
+            step = record.name.removesuffix(".memory.json")
+            measured[step] = max(measured.get(step, 0.0), data["peak_tree_gib"])
+    rows.update({step: (peak, args.measured) for step, peak in measured.items()})
+    found = len(measured)
     if not found:
         raise MemoryFault(f"no record of a step that passed in {' '.join(args.folders)}")
     for alias in args.alias:
