@@ -69,8 +69,8 @@ peak that the half-second sampling misses and one more tool process than
 the measured run had at its peak (a sign-off tool takes 1 to 4 GiB). A step
 that no run has measured yet is counted at the table's ``*`` row, 4 GiB
 (the layout tool's logs give 2.6 GB for detailed routing of A). A meminfo
-that can't be read, or a step that alone exceeds the budget, stops the run
-before anything starts. A fixed number of runs side by side is no longer
+that can't be read stops the run before anything starts, and a step that
+alone exceeds the budget fails, unrun, when its turn comes. A fixed number of runs side by side is no longer
 a setting: ``SIGNOFF_PARALLEL`` is gone.
 
 A1's, B1's and A's sign-off runs had no measurement of their own before
@@ -146,7 +146,7 @@ signoff-a1             ``SIGNOFF PASS upmixer-a1: 31 passed; not applicable: ant
                        levels, faults``
 signoff-b1             ``SIGNOFF PASS upmixer-b1: 31 passed; not applicable: antenna,      62.2      22.54
                        levels, faults``
-own checks (24)        scan, four-state reset, targets, views' port check, floorplan,      0.0-0.4   0.1-1.0
+own checks (27)        scan, four-state reset, targets, views' port check, floorplan,      0.0-0.4   0.1-1.0
                        abstract and pins checks of each revision: all passed
 masks-check-a1, -b1    ``MASKS PASS only metal and via layers changed``                    8.3, 8.4   1.58, 1.72
 =====================  ==================================================================  ========  ==========
@@ -155,12 +155,53 @@ Each block run judged ``lock`` and passed it (``PASS  lock  2 of 2 items
 passed``), and ``make signoff`` now fails a block run that has not. The
 four runs went one at a time, as the memory rule gave (section Memory): A
 from 05:35, then B, A1 and B1, each starting as the one before ended. The
-own checks waited in turn behind B1's run and then ran beside it, one at a
-time; the most counted at once was 31.8 of 43.5 GiB (B1 and a mask
-comparison). The heaviest layout stage was A's detailed route, at 2667 MB
+first own check ran beside A's run; the others had asked after A1's and
+B1's runs, so they waited behind them in turn and then ran beside B1's,
+one at a time. The most counted at once was 31.8 of 43.5 GiB (B1's run and
+one own check). The heaviest layout stage was A's detailed route, at 2667 MB
 by the layout tool's own log line (``detailed_route: wall 13.01 s, cpu
 68.91 s, peak 2667 MB``). ``/usr/bin/time -v`` on the whole command gives a
-largest single process of 14.4 GB, sign-off's own process in B's run.
+largest single process of 14,416,636 kB (13.75 GiB), sign-off's own process
+in B's run.
+
+Revision B's check lines, the run that the first release run lost twice
+(``build/signoff_block/signoff-b.log`` of the clone)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  structure    6 of 6 items passed, 92 s
+    PASS  grid         7 of 7 items passed, 98 s
+    PASS  design       14 of 14 items passed, 178 s
+    PASS  crossings    4 of 4 items passed, 205 s
+    PASS  frozen       4 of 4 items passed, 332 s
+    PASS  lvs          7 of 7 items passed, 525 s
+    PASS  parasitics   3 of 3 items passed, 703 s
+    PASS  electrical   13 of 13 items passed, 703 s
+    PASS  slack        36 of 36 items passed, 710 s
+    PASS  corners      11 of 11 items passed, 711 s
+    PASS  equiv        6 of 6 items passed, 787 s
+    PASS  coverage     3 of 3 items passed, 982 s
+    PASS  power        3 of 3 items passed, 1564 s
+    PASS  routing      5 of 5 items passed, 1634 s
+    PASS  bench        15 of 15 items passed, 1701 s
+    PASS  macros       19 of 19 items passed, 1878 s
+    PASS  exceptions   3 of 3 items passed, 1911 s
+    PASS  constrained  19 of 19 items passed, 1912 s
+    PASS  clocks       10 of 10 items passed, 1912 s
+    PASS  sdc          22 of 22 items passed, 1912 s
+    PASS  ir           2 of 2 items passed, 1962 s
+    PASS  rtl          7 of 7 items passed, 2162 s
+    PASS  gatesim      24 of 24 items passed, 3108 s
+    PASS  drc          3 of 3 items passed, 3219 s
+    PASS  mutants      2 of 2 items passed, 3501 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS upmixer-b: 31 passed; not applicable: antenna, levels, faults
 
 Memory of the release run
 -------------------------

@@ -30,7 +30,8 @@ one `make signoff` on a fresh clone of commit 6d77bb1 with an empty build
 folder (run record Release 1.3 run from a clean clone). Every layout there
 is release 1.2's, byte for byte, and every figure below is as release 1.2's
 run gave it but the views' port check, which now times on sign-off's
-extraction. A and B are release 1.1's layouts, rebuilt from the frozen
+extraction, and A1's and B1's coverage, which their RTL checks' reset
+counter raised by a tenth of a point or less. A and B are release 1.1's layouts, rebuilt from the frozen
 sources, and A1 and B1 their metal fixes. The specification's limits are
 locked in `signoff/upmixer.limits.toml`; the drop budget of 1.5% is the
 project's own goal in `signoff/upmixer.toml`.
@@ -72,7 +73,7 @@ A1 and B1 have the same worst paths as A and B.
 
 Release 1.3 (commit 6d77bb1) is signed off: all four revisions end
 SIGNOFF PASS, and its trial tops of A1 and B1 end SIGNOFF OPEN with nothing
-open but the `tool:` row of the top's drop (section Trial top). It mends the two faults that
+open but the `tool:` row of the top's drop. It mends the two faults that
 the trial top found (section Trial top): the timing views of all four
 revisions are written with the parasitics that sign-off extracts, and the
 RTL's port and queue checks of A1 and B1 wait for a reset of 8 cycles. No
