@@ -223,6 +223,17 @@ that the rule adds; the lowest memory available at any sample was 22.4 GiB.
 (``memory.py table`` on the run's records), so the next run counts each
 block run at its own peak.
 
+In short, as the README gave it up to release 1.3: ``make signoff`` and
+``make trial-top`` start a step only while the measured peak memory of the
+steps going and its own, each counted at 1.25 times its peak, fit in the
+memory available at the start less 3 GiB (``flow/memory.py``, table
+``flow/memory_peaks.csv``). A block's sign-off run peaks at 18.8 to
+22.5 GiB, so on this machine (46.5 GiB available) the four went one at a
+time, and the two trial tops' runs (7.5 and 7.9 GiB) side by side, and
+``make signoff`` takes over four hours. ``make memory-selftest`` shows a
+trial top's run held back at 16 GiB and fails at 8 GiB and on an unreadable
+``/proc/meminfo``.
+
 Layouts
 =======
 

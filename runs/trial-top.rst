@@ -23,6 +23,62 @@ port, slack, buffer and mutant figures as the runs below; the other
 figures of this record were not compared (run record Release 1.3 run from
 a clean clone, section Trial tops).
 
+Release 1.3
+===========
+
+A trial top puts the hand-off views of A1 and B1 to use: the block as
+released in a 243.0 x 179.82 um outline at (8.64, 8.64) um, one stand-in
+``BUFx2_ASAP7_75t_R`` beside every block pin, 64 feedthrough bits routed over
+the block on M9, and Pad straps that feed the block through V9. ``make
+trial-top`` builds it in each metal-fix tree and signs it off with
+``signoff/trialtop.toml``. Neither ``make signoff`` nor CI runs it.
+
+.. image:: ../doc/trialtop.png
+   :alt: Trial top of A1: Pad straps over the block, V9 arrays onto its M9 straps
+
+The picture ``doc/trialtop.png`` (``make trial-top-picture``, drawn from the
+top's merged GDS in release 1.3's run) shows the trial top of A1: the
+block's outline in white with its M9 supply straps in grey, the top's 8.4 um
+Pad straps hatched in magenta across them, the V9 arrays in yellow at every
+crossing of a Pad strap with a block strap of its own net, and the top's own
+M4 and M5 wiring to the block's pins at the north, south and west edges.
+
+The figures below come from release 1.3's run of ``make trial-top`` on a
+fresh clone of commit 6d77bb1 (run record Release 1.3 run from a clean
+clone, section Trial tops). Up to release 1.3 this table stood in the
+README.
+
+=========================================================  ====================  ====================================  ======================
+Item                                                       Limit                 A1                                    B1
+=========================================================  ====================  ====================================  ======================
+Sign-off verdict                                           SIGNOFF PASS          SIGNOFF OPEN, 30 passed, open:        the same
+                                                                                 ``ir`` (a ``tool:`` row)
+Sign-off's own top drop (``tool:`` row)                    1.5% per rail         ``VDD`` 5.14% (36 mV at the block's   5.13% (35.9 mV), 0.52%
+                                                                                 centre), ``VSS`` 0.52%
+Block pins reached from the top                            all, on M4 and M5     352 (54 on M4, 298 on M5)             352 (54, 298)
+Feedthrough over the block on M9                           first legal tracks    bits 35 and 36 at 1.056 um from       same
+                                                           beside a strap of     ``VDD`` and 1.064 um from ``VSS``
+                                                           each net
+V9 onto the block's straps                                 every crossing, 21.6  157 arrays (80 ``VDD``, 77 ``VSS``)   same
+                                                           um apart
+Top's drop, own check in place of sign-off's               1.5% per rail         0.92% (``VDD``), 1.22% (``VSS``)      0.94%, 1.22%
+Block's drop plus the top's                                3% per rail           2.27%, 2.56%                          2.28%, 2.55%
+Flat against view-based port slack, every corner and mode  2 ps                  0.50 ps                               0.56 ps
+Setup, hold slack of the top's ports                       0 ps or better        +33.9 ps, +25.4 ps                    +34.9 ps, +24.8 ps
+Pair-hop cycles through the top                            5,500                 5,295                                 5,295
+Stand-in buffer and wire over the 30 ps allowance          30 ps a port (the     220 of 351 data ports                 212 of 351
+                                                           locked budgets)
+Mutants caught at the top, all and control                 85%, 70%              86.7%, 70%                            86.7%, 70%
+=========================================================  ====================  ====================================  ======================
+
+Sign-off's ``ir`` check alone (``signoff run signoff/trialtop.toml -D
+revision=a1 --only ir``, sign-off 1.6d, 88 s) was run again on A1's trial
+top in the working build on 2026-12-27, to see whether the row still holds.
+It read the same figure, so the row stays::
+
+    fail drop/VDD: 5.1409 % (at most 1.5), 36 mV at u_upmixer (114.8, 89.91) [open: tool: ...]
+    SIGNOFF PARTIAL trialtop-a1 (not signed off): 0 passed; open: ir; not run: ...
+
 Outline and origin
 ==================
 
