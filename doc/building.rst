@@ -63,3 +63,47 @@ The project needs the ASAP7 kit of OpenROAD-flow-scripts under
 Verilator, Python 3 with pytest and NumPy, the synthesis, layout, simulation
 and equivalence tools named in Tools of the flow (``tools/README.rst``), and
 the sign-off command ``signoff``, whose verdict is the project's sign-off.
+
+Pictures
+========
+
+``make picture`` draws the two pictures of revision A from run ``main``:
+``doc/floorplan.png``, the README's picture, and ``doc/layout.png``, the
+routed layout. The committed pictures show release 1.1's layout (commit
+6c898c8), which releases 1.2 and 1.3 rebuilt byte for byte. The floorplan shows revision A after placement, with the
+routing hidden: the frame store and window memory at the west edge, the
+eight register files in two columns around the lane channel, the context and
+bin statistics memories beside the statistics and steering channel, and the
+tail memory at the east edge. The link pins run along the north edge, the
+job pins along the west edge and the clock, reset, tick and scan pins along
+the south edge. ``make trial-top-picture`` draws ``doc/trialtop.png`` in a
+metal-fix tree (run record Trial top, section Release 1.3).
+
+Repository
+==========
+
+``doc/``
+    specification, interface, integration notes, design review, pictures
+``rtl/``
+    SystemVerilog RTL, one module per file, and the macros' simulation models
+``model/``
+    bit-exact reference model, schedule model, case generator
+``tb/``, ``tests/``
+    top-level testbench, generated cases, unit testbenches, own checks
+``constraints/``
+    SDC for the functional and scan shift modes
+``flow/``
+    floorplan, grid, scan, placement, clock tree, routing, finish, ECO, views
+    and sign-off driver
+``tools/``
+    everything that names the synthesis, layout, simulation and equivalence
+    tools
+``signoff/``
+    sign-off configuration and locked limits
+``views/``
+    committed abstracts, timing views and constraints of all four revisions
+``eco/``
+    revision B as patches on the frozen revision A, and release 1.2's metal
+    fix (patches, change list, metal-only stage, mask comparison)
+``runs/``
+    run table, release points and run records

@@ -53,7 +53,8 @@ from its commit to the same layout files for both revisions (run record
 Release 1.1 from a clean clone), and so does release 1.1 (run record
 Release 1.2 from a clean clone). Release 1.3 rebuilt release 1.2's layouts
 of all four revisions byte for byte (run record Release 1.3 run from a
-clean clone).
+clean clone). A and B there are release 1.1's layouts, rebuilt from the
+frozen sources, and A1 and B1 their metal fixes.
 
 Releases 1.1 to 1.3 in brief
 ============================
