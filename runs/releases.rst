@@ -67,8 +67,9 @@ field counts units of 64 cycles and saturates 3.73 ms after the tick, so at
 48 kHz and 44.1 kHz a job that finishes late in a hop reads 0xFFFF. A1 and B1
 count units of 256 cycles (range 14.9 ms) and read version 3 in the
 capability word. The interface (section Erratum of release 1.1) gives the
-details, and the run record Metal fix of the completion stamp the change.
-Release 1.1 meets its own specification, so the erratum is not an open item.
+details, and the run record Metal fix of the completion stamp (A1 and B1)
+the change. Release 1.1 meets its own specification, so the erratum is not
+an open item.
 
 Release 1.2 changed only wires and vias of A and B. The change list
 (``eco/change_list.py``) builds a divide-by-four prescaler from two spare
@@ -98,14 +99,14 @@ of 8 cycles. No layout, netlist or mask changed. Its first release run, on
 commit 87b97e1, lost revision B's sign-off run out of memory twice while
 other sign-off runs went beside it, so ``make signoff`` and ``make
 trial-top`` now start a step only while its measured peak fits (run record
-Release 1.3 run from a clean clone, its first two sections). The release run was one fresh clone of 6d77bb1 beside
-the locked limits, with an empty build folder and the machine to itself, on
-which ``make signoff THREADS=12 SIGNOFF_JOBS=4`` ended ``BLOCK PASS: 43 of
-43 steps passed`` in 254 minutes, every layout byte for byte as release
-1.2's and each GDS equal by ``strmcmp``, and then ``make trial-top
-THREADS=6`` ended ``TRIAL PASS: 13 of 13 steps passed`` in 31 minutes. CI
-passed on a fresh clone of 6d77bb1 with an empty ``HOME`` in 21 minutes (10
-steps, the lock compared).
+Release 1.3 run from a clean clone, its first two sections). The release
+run was one fresh clone of 6d77bb1 beside the locked limits, with an empty
+build folder and the machine to itself, on which ``make signoff THREADS=12
+SIGNOFF_JOBS=4`` ended ``BLOCK PASS: 43 of 43 steps passed`` in 254
+minutes, every layout byte for byte as release 1.2's and each GDS equal by
+``strmcmp``, and then ``make trial-top THREADS=6`` ended ``TRIAL PASS: 13
+of 13 steps passed`` in 31 minutes. CI passed on a fresh clone of 6d77bb1
+with an empty ``HOME`` in 21 minutes (10 steps, the lock compared).
 
 Revision A rebuilt from its tag
 ===============================
@@ -143,4 +144,4 @@ layout wrote one commit later::
 
 The other checks of a whole run were not repeated on this clone. The whole
 run of the same commit's clean clone, made when revision A was signed off,
-passed all of them (run record Sign-off of revision A).
+passed all of them (run record Sign-off of revision A (main)).
