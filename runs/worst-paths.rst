@@ -258,9 +258,9 @@ budget (2,500 ps of input delay on ``job_done_ready``) holds this path. The
 272 ps inside A (289 ps in B, to ``job_done_stamp[21]``) carry the ready to
 the load logic of the done register, through a buffer of fanout 20 (A) or two
 inverters of fanout 17 (B) and an OA332 (A) or AO332 (B) before the flop.
-The shift figures in the README and the release record (+821.8 and
-+780.5 ps) are therefore path 7's asynchronous bound, and the shift clock's
-own worst path has more than 2.1 ns to spare.
+The shift figures of the release record (+821.8 and +780.5 ps), which the
+README gives as met, are therefore path 7's asynchronous bound, and the
+shift clock's own worst path has more than 2.1 ns to spare.
 
 Revisions A1 and B1
 ===================
