@@ -33,14 +33,22 @@ SPOILS = {
     "link": ("](doc/floorplan.png)", "](doc/floorplan_none.png)", "resolves to nothing"),
     "path": ("`signoff/pending`", "`signoff/pendings`", "is not in the repository"),
     "record": ("(run record Trial top)", "(run record Trial tops)", "is no title of runs/"),
-    "record section": ("section Stand-in buffers", "section Standin buffers", "has no section"),
+    "record section": ("section Stand-in buffers", "section Standin buffers",
+                       "run record 'Trial top' has no section 'Standin buffers"),
     "document section": ("section Caveats", "section Caveat", "has no section 'Caveat'"),
-    "document": ("(Integration notes, section", "(Integration memo, section", "is not in the repository"),
+    "document": ("(Integration notes, section", "(Integration memo, section",
+                 "document 'Integration memo' of section 'Caveats' is not in the repository"),
     "unparsed": ("## Open items\n", "## Open items\n\nSee section Weaknesses.\n", "unparsed reference"),
     "second picture": ("## Status\n", "## Status\n\n![routed](doc/layout.png)\n", "2 pictures"),
     "first command": ("| `make test` |", "| `make tests` |", "is not a step of"),
-    "size": ("## Releases\n", "## Releases\n\n" + "word " * 40 + "\n", "bytes, over 9000"),
+    "size": ("## Releases\n", None, "bytes, over 9000"),
 }
+LIMIT = 9000
+
+
+def padding(text):
+    """Words that take the README one byte or more past the limit, whatever its size now."""
+    return "## Releases\n\n" + "word " * ((LIMIT - len(text.encode())) // 5 + 1) + "\n"
 
 
 @pytest.mark.parametrize("name", sorted(SPOILS))
@@ -49,7 +57,7 @@ def test_spoiled_readme_fails(tmp_path, name):
     text = read()
     assert old in text, f"spoil {name}: '{old}' is not in the README"
     spoiled = tmp_path / "README.md"
-    spoiled.write_text(text.replace(old, new, 1))
+    spoiled.write_text(text.replace(old, new if new is not None else padding(text), 1))
     code, out = run(spoiled)
     assert code == 1, out
     assert says in out, out

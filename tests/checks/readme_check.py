@@ -108,11 +108,10 @@ def check(readme, root, max_bytes, ci):
             continue
         after = match.end() + len(title)
         if flat.startswith(", section ", after):
-            start = after + len(", ")
-            consumed.add(start)
-            heading = longest_prefix(flat[start + len("section "):], records[title])
-            if heading is None:
-                faults.append(f"run record '{title}' has no section '{flat[start + 8:start + 58]}...'")
+            consumed.add(after + len(", "))
+            cited_heading = flat[after + len(", section "):]
+            if longest_prefix(cited_heading, records[title]) is None:
+                faults.append(f"run record '{title}' has no section '{cited_heading[:50]}...'")
             sections += 1
 
     # Document sections, inside parentheses after the document they belong to
