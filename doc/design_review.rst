@@ -327,19 +327,25 @@ Release 1.2 review
        transient case (floor 300, every flagged ``cs`` at or below 144) it
        changes no bin. The requirement's wording allows either reading.
      - serious
-     - No floor change in release 1.2: B1 carries the stamp fix only. The
-       specification states that the floor replaces ``cs`` for a flagged
-       bin whether it lies above or below it, with the first hop of a pair
-       as the example, and leaves the reading to the requirement's owner.
-     - Specification, section Revision B; revision B's transient case is
-       unchanged.
+     - Release 1.4 takes the smaller of ``cs[coh]`` and the floor in B and
+       B1: the requirement has a flagged bin's gains drop to the floor, and
+       a drop never raises a gain, so the silent first hop under ``cs = 0``
+       is the intended result. Replacing ``cs`` by the floor, as releases
+       1.1 to 1.3 did, played such a hop at the floor's gain.
+     - The transient case's first hops of pairs 20 (every ``cs`` 0, floor
+       376, surrounds silent) and 21 (every ``cs`` 1023, floor 100); the
+       statistics and steering unit test; the model tests. All three failed
+       on the replacing RTL or model.
    * - H6
      - Had the floor change stayed, the transient case would hold no
        flagged bin with ``cs`` above the floor, so the comparator's true
        branch would never run and the mutant without the floor would pass.
      - moderate
-     - Moot once H5 took the change out.
-     - None needed.
+     - Pair 21's first hop takes the floor in all 256 bins. The unit test's
+       vector script fails unless each of the four classes (flagged or not,
+       floor above or below ``cs[coh]``) holds 16 bins whose surround
+       differs between the floor and ``cs[coh]``.
+     - The transient case and the statistics and steering unit test.
    * - H7
      - One patch cannot apply to both trees where a hunk differs between
        revision A's and revision B's file, and the tree script stops at the

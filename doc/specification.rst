@@ -664,25 +664,10 @@ detector is off and revision B is bit-exact to revision A. For a flagged bin:
   (register bits 3:0) in place of the hop shift;
 * the cross-bin recursion restarts, ``Q[k] = S[k]``;
 * the flag is stored in bit 63 of the bin statistics word, and the steering
-  sets ``gs`` to the surround floor (register bits 9:0) for both surrounds.
+  drops ``gs`` of both surrounds to the surround floor (register bits 9:0)::
+
+      gs = min(cs[coh], floor)
 
 Bin 256 takes bin 255's flag with its statistics. The capability register
 reads revision 0xB, and the three revision B registers read back what was
 written.
-
-The surround floor replaces ``cs[coh]`` as ``gs`` for a flagged bin, whether
-the floor lies above or below it, so a floor above the bin's normal gain
-raises both surrounds. The first hop of a pair is the clearest example. Its
-context starts at zero, so with the detector on every bin with any power in
-either channel is flagged, and both surrounds take the floor for the whole
-hop. Each flagged bin also restarts the cross-bin recursion, so its
-statistics are those of the bin alone. A bin with power in both channels then
-usually reads as fully coherent, where the coherence curve gives ``cs[0]`` (0
-at reset). With a floor of 300 the surrounds of such a hop play at gain 300 in
-those bins, where the curve alone would give 0.
-
-The requirements ask that, for a flagged bin, "that bin's surround gains drop
-to a programmed floor". This can also be read as the smaller of ``cs[coh]``
-and the floor, under which the surrounds of a first hop would be silent in
-those bins whatever the floor. Revision B implements the replacement, and the
-choice between the two readings is left to the owner of the requirement.

@@ -25,8 +25,9 @@ flagged bin then:
   multiplexer level after its adder and still closes in one cycle;
 * stores the flag in bit 63 of its bin statistics word. The flag register
   loads only with a stored word, so bin 256 keeps bin 255's flag;
-* gets the surround floor as ``gs`` in the steering unit, which carries bit 63
-  down its pipeline to the gain stage.
+* drops its surround gain to the surround floor in the steering unit, which
+  carries bit 63 down its pipeline to the gain stage: ``gs`` is the smaller of
+  ``cs[coh]`` and the floor, so the floor never raises a gain.
 
 With ``k = 0`` nothing is flagged and revision B gives revision A's results
 bit for bit. The top level gains ``REVISION = 4'hB``, so the capability word
@@ -95,7 +96,11 @@ a stream is the same. From the middle of hop 3's frame a loud tone joins the
 left channel of pair 80 at bin 100 and the right channel of pair 81 at bin
 151. The case writes ratio 4, fast-attack shift 1 and surround floor 300 with
 stray high bits, reads them back, runs five hops of each pair, then writes
-ratio 0 and runs a sixth hop of pair 80.
+ratio 0 and runs a sixth hop of pair 80. Two first hops of a tone in both
+channels end the case, at ratio 2^10 and fast-attack shift 15, where all 256
+bins are flagged: pair 20 under a curve with every ``cs`` entry 0 and floor
+376, whose surrounds must be silent, and pair 21 under every ``cs`` entry 1023
+and floor 100, where every bin takes the floor. The generator requires both.
 
 The generator checks each hop's flags against a floating-point transform of
 the same windowed frame, for every bin farther than a quarter of the threshold
@@ -111,7 +116,12 @@ The statistics unit test gains two jobs with the detector on: tones jumping
 out of a quiet context (ratio 3), and noise against random context words of
 every exponent at ratio 15, where the threshold needs more than 64 bits. In
 pass 1 bin 256 is given a context word that would flag it the other way from
-bin 255.
+bin 255. The vector script counts the bins of those two jobs whose surround
+would differ between the floor and ``cs[coh]``, in four classes: flagged or
+not, floor below or above ``cs[coh]``. It fails unless each class holds at
+least 16 bins, so a floor that raises a flagged gain, a flagged bin that
+keeps ``cs[coh]`` above the floor, and an unflagged bin that takes the floor
+each change compared values. The last run gave 172, 121, 112 and 90 bins.
 
 Results
 =======

@@ -45,16 +45,17 @@
  def cross_bin_smooth(previous, current, shift):
      value = previous - (previous >> shift) + (current >> shift)
      return check_width(value, 64, "cross-bin statistic")
-@@ -432,6 +449,8 @@
+@@ -432,6 +449,9 @@
  def steer(word, left, right, k, config):
      pan, coherence = steering_indices(word)
      gc, gl, gr, gs = gains(pan, coherence, config)
 +    if word >> 63:
-+        gs = config.surround_floor
++        # a flagged bin's surround gain drops to the floor and is never raised by it
++        gs = min(gs, config.surround_floor)
      mid = ((left[0] + right[0]) >> 1, (left[1] + right[1]) >> 1)
      left_mul, left_add = config.seed(0)
      right_mul, right_add = config.seed(1)
-@@ -461,6 +480,7 @@
+@@ -461,6 +481,7 @@
      left: tuple
      right: tuple
      instant: tuple
@@ -62,7 +63,7 @@
      smoothed: tuple
      cross_smoothed: tuple
      context_out: int
-@@ -494,6 +514,7 @@
+@@ -494,6 +515,7 @@
      result = []
      smoothed = None
      cross_smoothed = None
@@ -70,7 +71,7 @@
      for k in range(BINS):
          front, back = pass_points(X, k)
          left, right = separate(front, back)
-@@ -501,13 +522,15 @@
+@@ -501,13 +523,15 @@
          for value in instant:
              check_width(value, 64, f"instantaneous statistic of bin {k}")
  
@@ -89,7 +90,7 @@
                  cross_smoothed = smoothed
              else:
                  cross_smoothed = tuple(cross_bin_smooth(q, s, config.bin_shift)
-@@ -515,11 +538,11 @@
+@@ -515,11 +539,11 @@
          else:
              context_in = None
              context_out = None
@@ -103,7 +104,7 @@
                                   cross_smoothed, context_out, bin_word, steering,
                                   spectrum_front, spectrum_back))
      return result
-@@ -670,8 +693,9 @@
+@@ -670,8 +694,9 @@
      written raises UnwrittenMemory.
      """
  
@@ -114,7 +115,7 @@
          self.window_memory = [None] * WORDS
          self.frame_memory = [None] * POINTS
          self.context_memory = [None] * HALF
-@@ -698,7 +722,7 @@
+@@ -698,7 +723,7 @@
                  raise UnwrittenMemory(f"window word {address}")
              return word
          if address == ADDRESS_CAPABILITY:
@@ -123,7 +124,7 @@
          if address == ADDRESS_ERRORS:
              return self.errors
          if address == ADDRESS_HOP_SHIFT:
-@@ -707,6 +731,12 @@
+@@ -707,6 +732,12 @@
              return self.config.bin_shift
          if address == ADDRESS_SEEDS:
              return self.config.seeds
@@ -136,7 +137,7 @@
          if ADDRESS_PAN <= address < ADDRESS_PAN + 32:
              return pan_word(self.config.pan_curve[address - ADDRESS_PAN])
          if ADDRESS_COHERENCE <= address < ADDRESS_COHERENCE + 16:
-@@ -723,6 +753,12 @@
+@@ -723,6 +754,12 @@
              self.config.bin_shift = word & 0x7
          elif address == ADDRESS_SEEDS:
              self.config.seeds = word
@@ -160,7 +161,7 @@
  sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
  
  import upmixer_model as model  # noqa: E402
-@@ -105,7 +107,7 @@
+@@ -115,7 +117,7 @@
          self.block = block
          self.trace = trace
          self.beats = []
@@ -169,7 +170,7 @@
          self.jobs = []
          self.outputs_start = len(block.outputs)
          self.reports_start = len(block.reports)
-@@ -159,7 +161,7 @@
+@@ -169,7 +171,7 @@
      lines = []
      for line in case.lines:
          fields = line.split()
@@ -178,7 +179,7 @@
              continue
          first, count = int(fields[1]), int(fields[2])
          lines.append(beat_lines([case.beats[first:first + count]]))
-@@ -335,6 +337,152 @@
+@@ -351,6 +353,200 @@
      check_results_differ(case)
  
  
@@ -327,11 +328,59 @@
 +    check_transient_job(stream, config, coefficients, "steady")
 +    case.stream_job(80, stream)
 +
++    # A flagged bin's surround gain drops to the floor and is never raised by it
++    for pair, surround_curve, floor in ((20, 0, FLOOR_ABOVE), (21, 1023, FLOOR_BELOW)):
++        floor_job(case, coefficients, pair, surround_curve, floor)
++
++
++FLOOR_RATIO = 10
++FLOOR_ATTACK = 15
++FLOOR_ABOVE = 376
++FLOOR_BELOW = 100
++
++
++def floor_job(case, coefficients, pair, surround_curve, floor):
++    """First hop of a pair, a tone in both channels, with every surround curve entry set to one value.
++
++    The context is zero, so every bin with power is flagged. A floor above the
++    curve must leave the curve's gain, so with a curve of 0 both surrounds are
++    silent; a floor below it must take the floor in every flagged bin.
++    """
++    curve = [(1023 - 48 * c, surround_curve) for c in range(16)]
++    case.write(model.ADDRESS_COHERENCE, [model.coherence_word(entry) for entry in curve])
++    case.write(model.ADDRESS_RATIO, [FLOOR_RATIO])
++    case.write(model.ADDRESS_ATTACK, [FLOOR_ATTACK])
++    case.write(model.ADDRESS_FLOOR, [floor])
++    config = case.block.config
++
++    amplitude = FULL_SCALE * 10 ** (-10.0 / 20)
++    samples = [(to_sample(amplitude * math.sin(2 * math.pi * 37.25 * n / model.POINTS)),
++                to_sample(0.5 * amplitude * math.sin(2 * math.pi * 37.25 * n / model.POINTS + 0.3)))
++               for n in range(model.POINTS)]
++    stream = Stream(samples)
++    X = model.forward_fft(model.window(stream.frame(), coefficients))
++    bins = model.pass1(X, stream.context, config)
++    flagged = [entry for entry in bins[:model.HALF] if entry.transient]
++    if len(flagged) < model.HALF // 2:
++        raise AssertionError(f"floor job of pair {pair}: only {len(flagged)} bins flagged")
++    expected = min(surround_curve, floor)
++    wrong = [entry.k for entry in flagged if entry.steering.surround_gain != expected]
++    if wrong:
++        raise AssertionError(f"floor job of pair {pair}: flagged bins {wrong[:8]} do not take gain {expected}")
++    result = case.stream_job(pair, stream)
++    surround = result.audio[2 * model.HALF:4 * model.HALF]
++    if surround_curve == 0 and any(surround):
++        raise AssertionError(f"floor job of pair {pair}: surrounds not silent under a curve of 0")
++    if surround_curve != 0 and not any(surround):
++        raise AssertionError(f"floor job of pair {pair}: surrounds silent under the floor")
++    print(f"transient: pair {pair} first hop, surround curve {surround_curve}, floor {floor}: "
++          f"{len(flagged)} bins flagged, surround gain {expected}")
++
 +
  def reset_segments(block, trace):
      first = Case("reset", block, trace)
      first.write(0, model.hann_window_words())
-@@ -359,6 +507,7 @@
+@@ -375,6 +571,7 @@
      "errors": errors_case,
      "levels": levels_case,
      "tones": tones_case,
@@ -361,7 +410,7 @@
  =======
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -149,14 +149,17 @@
+@@ -171,14 +171,17 @@
  
  def test_registers_and_errors():
      block = model.Block(lanes=2)
@@ -383,7 +432,7 @@
      block.receive(model.write_message(model.ADDRESS_CAPABILITY, [0, 5]))
      assert block.read_register(model.ADDRESS_ERRORS) == 0
  
-@@ -174,6 +177,51 @@
+@@ -196,6 +199,71 @@
      assert block.read_register(0x120) == model.pan_word(model.reset_pan_curve()[0])
  
  
@@ -419,10 +468,30 @@
 +        shift = 1 if entry.transient else config.hop_shift
 +        assert entry.smoothed == tuple(model.hop_smooth(i, o, shift) for i, o in zip(entry.instant, old))
 +        assert (entry.bin_word >> 63) == entry.transient
++        curve = config.coherence_curve[entry.steering.coherence][1]
 +        if entry.transient:
 +            assert entry.cross_smoothed == entry.smoothed
-+            assert entry.steering.surround_gain == 77
++            assert entry.steering.surround_gain == min(curve, 77)
++        else:
++            assert entry.steering.surround_gain == curve
 +    assert bins[256].bin_word == bins[255].bin_word
++
++
++def test_floor_drops_a_flagged_gain_and_never_raises_it():
++    # one bin word, flagged and not, under a curve whose surround entries lie on both sides of the floor
++    config = model.Config(transient_ratio=3, surround_floor=400)
++    config.coherence_curve = [(1023, 100 + 50 * c) for c in range(16)]
++    point = (1 << 20, -(1 << 19))
++    seen = set()
++    rng = random.Random(5)
++    for word in (rng.getrandbits(63) for _ in range(2000)):
++        _, coherence = model.steering_indices(word)
++        curve = config.coherence_curve[coherence][1]
++        for flag in (0, 1):
++            steering = model.steer(word | (flag << 63), point, point, 5, config)
++            assert steering.surround_gain == (min(curve, 400) if flag else curve)
++            seen.add((flag, curve < 400))
++    assert seen == {(0, False), (0, True), (1, False), (1, True)}
 +
 +
 +def test_ratio_zero_is_revision_a():
@@ -448,7 +517,7 @@
  ``unknown``), the index of its first beat in ``fs_in.hex`` and its beat count,
  and for a job the pair of its header. A ``command`` line gives the pair of a
  job command in its last field. The command is issued before the ``fs_in`` beat
-@@ -82,6 +84,13 @@
+@@ -84,6 +86,16 @@
                  channels over incoherent noise, once with the reset seeds (pair
                  60) and once with seeds whose phase at bin 0 would be a quarter
                  turn (pair 61).
@@ -458,11 +527,14 @@
 +                bins over a quiet comb. From the middle of hop 3's frame a
 +                loud tone joins the left channel of pair 80 (bin 100) and the
 +                right channel of pair 81 (bin 151). The ratio is then set to 0
-+                and pair 80 runs a sixth hop.
++                and pair 80 runs a sixth hop. Last come two first hops of a
++                tone in both channels, at ratio 2^10 and fast-attack shift
++                15: pair 20 with every ``cs`` entry 0 and floor 376, pair 21
++                with every ``cs`` entry 1023 and floor 100.
  ``pairs``       A job for pair 0 with its full message, then 511 jobs cut at
                  beat 16, each with its header and the first 32 samples of a
                  random frame. Pairs 1 to 255 are each commanded just before
-@@ -120,6 +129,23 @@
+@@ -122,6 +134,30 @@
  and the seeds, reads pan curve word 16, and reissues the job for pair 70. Its
  expected outputs come from the reset values of every register.
  
@@ -482,6 +554,13 @@
 +every bin with power. The onset hop flags bins 17, 43, 59, 93, 95, 97 to 103
 +and 107 of pair 80, and bins 43, 105, 137, 139, 145, 147, 149 to 153, 155,
 +167, 175, 217 and 233 of pair 81 (printed by the generator).
++
++The two first hops at the end check the surround floor. Their context is
++zero, so all 256 bins are flagged. A flagged bin's surround gain is the
++smaller of ``cs[coh]`` and the floor, so pair 20's surrounds (values 512 to
++1023 of the value order) must be silent, and every bin of pair 21 takes the
++floor of 100. The generator requires both, from the model's gains and from
++its audio.
 +
  Open points
  ===========

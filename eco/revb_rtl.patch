@@ -299,17 +299,18 @@
  end
 --- a/rtl/umx_steer.sv
 +++ b/rtl/umx_steer.sv
-@@ -4,7 +4,8 @@
+@@ -4,7 +4,9 @@
  // logarithms, and the two configured curves turn these into five gains. Pass 1
  // packs the gained front left and right spectra for the first inverse
  // transform. Pass 2 rotates the gained surrounds by a seeded phase and packs
 -// them, and packs the center beside them.
 +// them, and packs the center beside them. A bin flagged as transient in bit 63
-+// of its word takes the surround floor as its surround gain.
++// of its word drops its surround gain to the surround floor: it takes the
++// smaller of the floor and the coherence curve's gain.
  module umx_steer (
      input  logic         clk,
      input  logic         reset,
-@@ -13,6 +14,7 @@
+@@ -13,6 +15,7 @@
      input  logic [31:0]  seeds,
      input  logic [959:0] pan_curve,
      input  logic [319:0] coherence_curve,
@@ -317,7 +318,7 @@
  
      input  logic         steer_valid,
      input  logic         steer_second,
-@@ -122,6 +124,7 @@
+@@ -122,6 +125,7 @@
  logic        zero_imag;
  logic [3:0]  phase_left [1:4];
  logic [3:0]  phase_right [1:4];
@@ -325,7 +326,7 @@
  logic [63:0] left_stage [1:4];
  logic [63:0] right_stage [1:4];
  
-@@ -136,6 +139,7 @@
+@@ -136,6 +140,7 @@
      zero_imag      <= zero_imag_in;
      phase_left[1]  <= phase_edge ? 4'd0 : phase_left_sum[7:4];
      phase_right[1] <= phase_edge ? 4'd0 : phase_right_sum[7:4];
@@ -333,7 +334,7 @@
      left_stage[1]  <= steer_left;
      right_stage[1] <= steer_right;
  end
-@@ -192,6 +196,7 @@
+@@ -192,6 +197,7 @@
      level_zero     <= zero_left | zero_right;
      phase_left[2]  <= phase_left[1];
      phase_right[2] <= phase_right[1];
@@ -341,7 +342,7 @@
      left_stage[2]  <= left_stage[1];
      right_stage[2] <= right_stage[1];
  end
-@@ -225,6 +230,7 @@
+@@ -225,6 +231,7 @@
      coherence_surround <= coherence_entry[19:10];
      phase_left[3]      <= phase_left[2];
      phase_right[3]     <= phase_right[2];
@@ -349,12 +350,17 @@
      left_stage[3]      <= left_stage[2];
      right_stage[3]     <= right_stage[2];
  end
-@@ -240,7 +246,7 @@
+@@ -239,8 +246,11 @@
+ assign gain_left_product   = pan_left * coherence_front;
  assign gain_right_product  = pan_right * coherence_front;
  
- // Surround gain
+-// Surround gain
 -assign gain_surround = coherence_surround;
-+assign gain_surround = transient[3] ? surround_floor : coherence_surround;
++// Surround gain: a flagged bin takes the floor only where it lies below the curve's gain
++logic floor_below;
++
++assign floor_below   = surround_floor < coherence_surround;
++assign gain_surround = (transient[3] & floor_below) ? surround_floor : coherence_surround;
  
  logic [9:0]         gain_left;
  logic [9:0]         gain_right;

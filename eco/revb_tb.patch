@@ -125,7 +125,7 @@
    "spec": "doc/specification.rst",
 --- a/tests/unit/stats/make_vectors.py
 +++ b/tests/unit/stats/make_vectors.py
-@@ -74,6 +74,21 @@
+@@ -74,6 +74,47 @@
      loud.bin_shift = 0
      yield "loud noise", window, noise_frame(rng, 24), first.context_words, loud, True
  
@@ -144,10 +144,36 @@
 +    wide.surround_floor = 1
 +    yield "transient wide", window, noise_frame(rng, 24), random_context, wide, False
 +
++
++# Surround classes that the transient jobs must each hold, with the rule whose miss each would show
++FLOOR_CLASSES = {
++    (True, True): "flagged, floor below the curve (a flagged bin that keeps its curve gain)",
++    (True, False): "flagged, floor above the curve (a floor that raises the gain)",
++    (False, True): "unflagged, floor below the curve (an unflagged bin that takes the floor)",
++    (False, False): "unflagged, floor above the curve (an unflagged bin that takes the floor)",
++}
++FLOOR_CLASS_BINS = 16
++
++
++def floor_tally(entries, config, tally):
++    """Counts the pass 2 bins of a transient job by flag and by the floor's side of the curve, where the two
++    gains would give different surrounds, so that a wrong choice between them changes a compared value."""
++    for entry in entries:
++        _, coherence = model.steering_indices(entry.bin_word)
++        curve = config.coherence_curve[coherence][1]
++        floor = config.surround_floor
++        if curve == floor:
++            continue
++        differs = any(model.gain_multiply(point, curve) != model.gain_multiply(point, floor)
++                      for point in (entry.left, entry.right))
++        if differs:
++            key = (bool(entry.bin_word >> 63), floor < curve)
++            tally[key] = tally.get(key, 0) + 1
++
  
  def config_line(config):
      pan = 0
-@@ -83,7 +98,8 @@
+@@ -83,7 +124,8 @@
      for i, entry in enumerate(config.coherence_curve):
          coherence |= model.coherence_word(entry) << (20 * i)
      value = config.hop_shift | (config.bin_shift << 4) | (config.seeds << 8) | (pan << 40) | (coherence << 1000)
@@ -157,7 +183,21 @@
  
  
  def corrupt(path):
-@@ -125,6 +141,9 @@
+@@ -111,10 +153,13 @@
+         for _ in range(count):
+             stimulus.append((job, 0, 0, 0, 0, 0, 0))
+ 
++    tally = {}
+     for job, (name, window, frame, context, config, gaps) in enumerate(jobs(rng)):
+         names.append(name)
+         configs.append(config_line(config))
+         result = model.run_job(model.window(frame, window), context, [0] * model.WORDS, config, trace=True)
++        if config.transient_ratio:
++            floor_tally(result.trace["pass2"], config, tally)
+         X = result.trace["X"]
+         idle(job, GAP)
+ 
+@@ -125,6 +170,9 @@
                      idle(job, rng.randrange(1, 4))
                  front, back = model.pass_points(X, k)
                  word = context[k] if (second == 0 and k < model.HALF) else rng.getrandbits(64)
@@ -167,6 +207,20 @@
                  stimulus.append((job, 1, second, k, model.pack_point(front), model.pack_point(back), word))
  
                  steer.append((entry.bin_word, model.pack_point(entry.left), model.pack_point(entry.right)))
+@@ -162,6 +210,13 @@
+         corrupt(folder / f"{sys.argv[3]}.hex")
+         return
+     print(f"{len(names)} jobs ({', '.join(names)}), {len(stimulus)} cycles, {len(steer)} bins, {len(beats)} context beats")
++    short = [f"{text}: {tally.get(key, 0)} bins" for key, text in FLOOR_CLASSES.items()
++             if tally.get(key, 0) < FLOOR_CLASS_BINS]
++    if short:
++        sys.exit("FAIL: the transient jobs need " + str(FLOOR_CLASS_BINS) + " bins of each surround class; "
++                 + "; ".join(short))
++    print("surround bins by class: " + ", ".join(f"{FLOOR_CLASSES[key].split(' (')[0]} {tally[key]}"
++                                                  for key in FLOOR_CLASSES))
+ 
+ 
+ if __name__ == "__main__":
 --- a/tests/unit/stats/stats_tb.sv
 +++ b/tests/unit/stats/stats_tb.sv
 @@ -5,7 +5,7 @@
