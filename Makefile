@@ -135,10 +135,12 @@ picture: $(BUILD)/8_finish.odb
 # Revisions A and B to GDS, their metal fixes A1 and B1, the views, one whole sign-off run each and the own
 # checks on each final layout. A step starts only while the measured peaks of the steps going and its own
 # fit in the memory available at the start (flow/memory.py, table flow/memory_peaks.csv). Ends with a summary
-# of every verdict and of each step's peak memory, and fails when one fails.
+# of every verdict and of each step's peak memory, and fails when one fails. SIGNOFF_REVISIONS (say b,b1)
+# keeps the sign-off runs and own checks to those revisions, and the verdict is then partial.
 SIGNOFF_JOBS ?= 4
 signoff:
-	python3 flow/signoff_block.py --threads $(THREADS) --jobs $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+	python3 flow/signoff_block.py --threads $(THREADS) --jobs $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+		$(if $(SIGNOFF_REVISIONS),--revisions $(SIGNOFF_REVISIONS))
 
 # Own tests of the memory rule: on this machine now, then on copies of /proc/meminfo. At 46 GiB the block's
 # runs go one at a time and the trial tops' two side by side; at 16 GiB a trial top's run is held back, and

@@ -36,6 +36,9 @@ def main():
     parser.add_argument("--threads", type=int, default=8, help="threads of each layout run")
     parser.add_argument("--jobs", type=int, default=4, help="parallel jobs of each sign-off run")
     parser.add_argument("--only", help="sign-off groups or checks to run, while working; the verdict is then partial")
+    parser.add_argument("--revisions", default="a,b,a1,b1",
+                        help="revisions whose sign-off runs and own checks run; every layout and the views are "
+                             "built all the same. Fewer than all four make the verdict partial")
     args = parser.parse_args()
     only = ["--only", args.only] if args.only else []
     verdicts = ("SIGNOFF PASS", "SIGNOFF PARTIAL") if args.only else ("SIGNOFF PASS",)
@@ -154,6 +157,17 @@ def main():
                 inputs=[f"{base['layout']}/8_finish.gds", f"{revision['layout']}/{final}.gds", "eco/compare_masks.py"],
                 needs=[base["flow"], flow])
 
+    # Sign-off runs and own checks of the revisions not chosen are left out
+    chosen = args.revisions.split(",")
+    unknown = [name for name in chosen if name not in revisions]
+    if unknown or not chosen:
+        sys.exit(f"unknown revision {', '.join(unknown)}; revisions are {', '.join(revisions)}")
+    for name in list(steps):
+        revision = name.rsplit("-", 1)[-1]
+        if (name.startswith("signoff-") or "check" in name) and revision not in chosen:
+            del steps[name]
+    partial = bool(args.only) or set(chosen) != set(revisions)
+
     def run(names):
         run_group(steps, names, STATE, admission)
 
@@ -167,7 +181,9 @@ def main():
     side.start()
     run([name for name in steps if name.startswith("signoff-")])
     side.join()
-    sys.exit(0 if summary(steps, admission, "BLOCK", partial=bool(args.only)) else 1)
+    if set(chosen) != set(revisions):
+        print(f"\nRevisions signed off and checked in this run: {', '.join(chosen)}")
+    sys.exit(0 if summary(steps, admission, "BLOCK", partial=partial) else 1)
 
 if __name__ == "__main__":
     main()
