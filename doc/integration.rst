@@ -19,6 +19,9 @@ message on ``fs_out`` and then reports the job on ``job_done``.
 * The scheduler commands a pair's next hop only after the previous hop's
   report. A command for a pair that is still outstanding is accepted and
   flagged with status bit 1 in the one report that follows.
+* The command must be accepted no later than two edges after the job's
+  header beat. A message whose command comes later is dropped without a
+  report, and the DMA sends it again, which the waiting command then runs.
 * The DMA stores the context words and tail of a result only after the job's
   report has been accepted with status bit 0 low. Until then it keeps the
   pair's previous context, so that a job run again after a reset or a failed

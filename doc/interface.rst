@@ -54,6 +54,8 @@ Type    Message              Header fields
 3       configuration read   first word address in 15:0, word count in 31:16
 ======  ===================  ==========================================================
 
+Bits that these tables do not name are ignored.
+
 Job message
 -----------
 
@@ -68,7 +70,7 @@ Beats           Section      Contents of beat ``i`` of the section
 385 to 640      tail         tail word ``i`` (values ``5i`` to ``5i+4``, 24 bits each)
 ==============  ===========  ========================================================
 
-Samples are 24-bit signed; the other bits of a beat are ignored. The context
+Samples are 24-bit signed. The context
 word of a bin holds its hop-smoothed statistics: left power in 15:0, right
 power in 31:16, cross-power real part in 47:32 and imaginary part in 63:48
 (formats in the specification, section Number formats). The tail value order
@@ -81,15 +83,17 @@ Configuration write
 -------------------
 
 The header is followed by one beat for each word, the word in bits 31:0. Word
-addresses are in the register map below. A write to a read-only or reserved
-address is dropped.
+addresses are in the register map below. Each word takes the next address, and
+0xFFFF is followed by 0x0000. A write to a read-only or reserved address is
+dropped.
 
 Configuration read
 ------------------
 
 The header is the only beat. The block answers on ``fs_out`` with a header
 beat of type 3 (the same address and count) followed by one beat for each word,
-the word in bits 31:0 and the other bits zero.
+the word in bits 31:0. The words are read from successive addresses as in a
+write, 0xFFFF followed by 0x0000.
 
 Messages on ``fs_out``
 ======================
@@ -107,6 +111,8 @@ layout. Audio beat ``i`` carries values ``5i`` to ``5i+4`` of the value order
 center), value ``v`` of the beat in bits ``24v+23:24v``. The tail beats carry
 the new tail words in the input layout, so the frame store returns them
 unchanged with the next hop of the pair.
+
+Bits that these tables do not name are zero.
 
 Job control
 ===========
@@ -135,12 +141,12 @@ come in the order of completion, which is the order of the job messages.
    * - job message for a commanded pair
      - the job runs, then one report
    * - job message for a pair not commanded
-     - consumed to its last beat, no job, no result, the error counter
-       counts it
+     - consumed to its last beat without writing any memory, no job, no
+       result, the error counter counts it
    * - job message cut short or too long
      - the job runs on what arrived (the rest of its memories keep older
-       data), its result is sent in full, its report has status bit 0, and
-       the error counter does not count it
+       data), beats after beat 640 are dropped, its result is sent in full,
+       its report has status bit 0, and the error counter does not count it
    * - message of an unknown type
      - consumed to its last beat, counted
 
@@ -194,7 +200,7 @@ Ordering follows ``fs_in`` alone.
 * A cut-off configuration write leaves the words before the cut written and the
   rest unchanged, and counts an error. A write with extra beats writes the
   counted words and counts an error. A read with extra beats is answered and
-  counted.
+  counted, and its own answer of the error counter includes that count.
 * A command on ``job_cmd`` is never held back by ``fs_in`` or ``fs_out``.
   ``job_cmd_ready`` is low only in reset.
 

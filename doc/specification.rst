@@ -389,7 +389,8 @@ Clocks, resets and test
 There is one clock, ``clk``. ``ref_tick`` passes a two-flop synchronizer and an
 edge detector, which advance a 16-bit hop counter and restart a cycle counter.
 The completion stamp is ``{hop[15:0], cycles >> 6}`` with the cycle part
-saturating at 16 bits.
+saturating at 16 bits. A report's stamp is the counter after the edge that
+accepts its result's last beat.
 
 ``rst_n`` passes a two-flop synchronizer and a two-stage reset tree. The
 internal reset asserts four ``clk`` cycles after ``rst_n`` falls and releases

@@ -1,18 +1,19 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -387,9 +387,8 @@
+@@ -387,10 +387,8 @@
  =======================
  
  There is one clock, ``clk``. ``ref_tick`` passes a two-flop synchronizer and an
 -edge detector, which advance a 16-bit hop counter and restart a cycle counter.
 -The completion stamp is ``{hop[15:0], cycles >> 6}`` with the cycle part
--saturating at 16 bits.
+-saturating at 16 bits. A report's stamp is the counter after the edge that
+-accepts its result's last beat.
 +edge detector, which advance a 16-bit hop counter and restart the cycle counter
 +of the completion stamp.
  
  ``rst_n`` passes a two-flop synchronizer and a two-stage reset tree. The
  internal reset asserts four ``clk`` cycles after ``rst_n`` falls and releases
-@@ -403,6 +402,54 @@
+@@ -404,6 +402,56 @@
  stitched by location after global placement. ``scan_out`` is tied low in the
  RTL. In mode ``shift`` ``scan_en`` is 1 by case analysis and in ``func`` 0.
  
@@ -30,6 +31,8 @@
 +
 +    stamp[15:0] = min(floor(n / 256), 0xFFFF)
 +
++A report's stamp is the counter after the edge that accepts its result's last
++beat.
 +The field reaches 0xFFFF 16,776,960 cycles after the tick edge, and the
 +counter stops 16,777,212 cycles (16.78 M cycles, 14.9 ms) after it. Reset
 +clears the hop count, the prescaler and the counter.
@@ -78,7 +81,7 @@
  ``scan_en``                       in    1      scan shift enable
  ``scan_in``                       in    16     scan chain inputs
  ``scan_out``                      out   16     scan chain outputs
-@@ -230,8 +230,8 @@
+@@ -236,8 +236,8 @@
  Since ``ref_tick`` is asynchronous, a tick that rises close to edge P + 2 may
  fall on either side. Until the first counted tick a stamp reads hop count 0,
  and its cycle field gives the cycles since the internal reset released,
@@ -89,7 +92,7 @@
  
  Configuration registers
  =======================
-@@ -243,7 +243,7 @@
+@@ -249,7 +249,7 @@
  Address      Register                Reset         Bits
  ===========  ======================  ============  ===================================
  0x000-0x0FF  window                  (memory)      coefficient ``2i`` in 15:0, ``2i+1`` in 31:16
@@ -98,7 +101,7 @@
  0x101        error counter (RO)      0             15:0, saturating
  0x102        hop shift ``a``         2             3:0
  0x103        cross-bin shift ``b``   2             2:0
-@@ -255,6 +255,11 @@
+@@ -261,6 +261,11 @@
  0x140-0x14F  coherence curve 0-15    formula       ``cf`` 9:0, ``cs`` 19:10
  ===========  ======================  ============  ===================================
  
