@@ -67,7 +67,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=4, help="parallel jobs of each sign-off run")
     parser.add_argument("--threads", type=int, default=4, help="threads of each layout and timing session")
+    parser.add_argument("--revisions", default=",".join(TREES),
+                        help="revisions whose trial top is built; fewer than both make the verdict partial")
     args = parser.parse_args()
+    chosen = args.revisions.split(",")
+    unknown = [name for name in chosen if name not in TREES]
+    if unknown or not chosen:
+        sys.exit(f"unknown revision {', '.join(unknown)}; revisions are {', '.join(TREES)}")
+    trees = {name: tree for name, tree in TREES.items() if name in chosen}
     os.chdir(ROOT)
     STATE.mkdir(parents=True, exist_ok=True)
     try:
@@ -82,7 +89,7 @@ def main():
         step = Step(*words, **options)
         steps[step.name] = step
 
-    for name, tree in TREES.items():
+    for name, tree in trees.items():
         add(f"block-{name}", block_passed(name))
         add(f"tree-{name}", make + [f"rev{name}"])
         add(f"layout-trialtop-{name}", make + ["-C", tree, "trial-top-layout", "trial-top-checks", "trial-top-selftest",
@@ -96,19 +103,24 @@ def main():
         add(f"ports-trialtop-{name}", make + [f"trialtop-ports-{name}"], needs=[f"signoff-trialtop-{name}"])
         add(f"buffers-trialtop-{name}", make + [f"trialtop-buffers-{name}", f"trialtop-buffers-selftest-{name}"],
             needs=[f"signoff-trialtop-{name}"])
-    add("ports-selftest", make + ["trialtop-ports-selftest"], needs=["ports-trialtop-a1"])
+    # The port comparison's self-test spoils A1's slow view, so it runs only with A1's trial top.
+    if "a1" in trees:
+        add("ports-selftest", make + ["trialtop-ports-selftest"], needs=["ports-trialtop-a1"])
 
     def run(names):
         run_group(steps, names, STATE, admission)
 
-    run([f"block-{name}" for name in TREES])
-    for name in TREES:
+    run([f"block-{name}" for name in trees])
+    for name in trees:
         run([f"tree-{name}"])
-    run([f"layout-trialtop-{name}" for name in TREES])
-    run([f"signoff-trialtop-{name}" for name in TREES])
-    run([f"ports-trialtop-{name}" for name in TREES] + [f"buffers-trialtop-{name}" for name in TREES])
-    run(["ports-selftest"])
-    sys.exit(0 if summary(steps, admission, "TRIAL") else 1)
+    run([f"layout-trialtop-{name}" for name in trees])
+    run([f"signoff-trialtop-{name}" for name in trees])
+    run([f"ports-trialtop-{name}" for name in trees] + [f"buffers-trialtop-{name}" for name in trees])
+    if "ports-selftest" in steps:
+        run(["ports-selftest"])
+    if len(trees) != len(TREES):
+        print(f"\nTrial tops built in this run: {', '.join(trees)}")
+    sys.exit(0 if summary(steps, admission, "TRIAL", partial=len(trees) != len(TREES)) else 1)
 
 
 if __name__ == "__main__":

@@ -95,8 +95,10 @@ trial-top-picture: $(TOP_BUILD)/5_finish.odb
 # build/signoff, from make signoff), then flat timing against the views and the buffer table with their
 # self-tests. A top's sign-off passes this step as SIGNOFF PASS, or as SIGNOFF OPEN with nothing open but
 # rows of signoff/pending whose reason is 'tool:'. Steps start as the memory rule of make signoff admits them.
+# TRIAL_REVISIONS=b1 builds that trial top alone, without the port comparison's self-test on A1's view, and
+# the verdict is then partial.
 TRIAL_JOBS ?= 4
 
 .PHONY: trial-top trial-top-checks trial-top-selftest trial-top-picture
 trial-top:
-	python3 flow/trial_top.py --jobs $(TRIAL_JOBS) --threads $(THREADS)
+	python3 flow/trial_top.py --jobs $(TRIAL_JOBS) --threads $(THREADS) $(if $(TRIAL_REVISIONS),--revisions $(TRIAL_REVISIONS))
