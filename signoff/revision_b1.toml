@@ -4,7 +4,7 @@ synth = "build/flow/revb1/1_synth.v"
 def = "build/flow/revb1/9_fix.def"
 gds = "build/flow/revb1/9_fix.gds"
 
-# Revision B's final layout of release 1.1 lies in revision B's tree, beside this one.
+# Revision B's final layout lies in revision B's tree, beside this one.
 [frozen]
 start = "../../revb/src/build/flow/revb/8_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
@@ -27,15 +27,14 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The metal-fix stage routes these 22 nets again, the eight new ones (eco_*) and those whose pins
-# moved, and no other:
-#   _000488_ _011028_ _015320_ _062070_ _085620_ _085621_ eco_capability_bit9 eco_count_bit0_gated_n
-#   eco_count_bit0_select eco_prescale_full_n eco_prescale_p0_next eco_prescale_p1_next
-#   eco_prescale_p1_same eco_scan_chain1 net3454 spare_00_d spare_00_low spare_00_q spare_01_d
-#   spare_01_low spare_01_q spare_11_low
+# The metal-fix stage routes these 21 nets again, the eight new ones (eco_*) and those whose pins
+# moved, and no other (build/flow/revb1/9_fix_nets.txt):
+#   _000488_ _015320_ _045092_ _050221_ _085832_ eco_capability_bit9 eco_count_bit0_gated_n
+#   eco_count_bit0_select eco_prescale_full_n eco_prescale_p0_next eco_prescale_p1_next eco_prescale_p1_same
+#   eco_scan_chain1 net8002 spare_00_d spare_00_low spare_00_q spare_01_d spare_01_low spare_01_q spare_11_low
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 21
 
 # Hand-off views, committed and rebuilt by make views from the repository root
 [[rebuilt]]

@@ -24,26 +24,26 @@ set_case_analysis 0 [get_ports scan_en]
 # The top's own cells drive the inputs.
 set_load 4 [all_outputs]
 
-# Port budgets count from the clock at u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK, the register nearest
-# the mean clock arrival of run revb (277.1 ps at slow, 165.2 ps at fast).
+# Port budgets count from the clock at u_config.pan_curve[747]$_SDFFE_PP1P_/CLK, the register nearest
+# the mean clock arrival of run revb (268.8 ps at slow, 160.6 ps at fast).
 
 # Frame-store link
-set_input_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -max 580 [get_ports {fs_in_valid fs_in_last fs_in_data[*] fs_out_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {fs_in_valid fs_in_last fs_in_data[*] fs_out_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -max 580 [get_ports {fs_in_ready fs_out_valid fs_out_last fs_out_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {fs_in_ready fs_out_valid fs_out_last fs_out_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -max 580 [get_ports {fs_in_valid fs_in_last fs_in_data[*] fs_out_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -min 0 [get_ports {fs_in_valid fs_in_last fs_in_data[*] fs_out_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -max 580 [get_ports {fs_in_ready fs_out_valid fs_out_last fs_out_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -min 0 [get_ports {fs_in_ready fs_out_valid fs_out_last fs_out_data[*]}]
 
 # Job control
-set_input_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports {job_cmd_valid job_cmd_pair[*] job_done_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {job_cmd_valid job_cmd_pair[*] job_done_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports {job_cmd_ready job_done_valid job_done_pair[*] job_done_status[*] job_done_stamp[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {job_cmd_ready job_done_valid job_done_pair[*] job_done_status[*] job_done_stamp[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -max 400 [get_ports {job_cmd_valid job_cmd_pair[*] job_done_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -min 0 [get_ports {job_cmd_valid job_cmd_pair[*] job_done_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -max 400 [get_ports {job_cmd_ready job_done_valid job_done_pair[*] job_done_status[*] job_done_stamp[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -min 0 [get_ports {job_cmd_ready job_done_valid job_done_pair[*] job_done_status[*] job_done_stamp[*]}]
 
 # Scan chain ports, idle in functional mode but timed like any other port
-set_input_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -max 444 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -max 444 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_jobctl.hop_count[2]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -max 444 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -max 444 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_config.pan_curve[747]$_SDFFE_PP1P_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous inputs
 # rst_n and ref_tick are asynchronous to clk and each enters a two-flop synchronizer, so the path

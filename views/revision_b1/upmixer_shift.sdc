@@ -24,14 +24,14 @@ set_case_analysis 1 [get_ports scan_en]
 # The top's own cells drive the inputs.
 set_load 4 [all_outputs]
 
-# Port budgets count from the clock at u_steer.left_sine[2]$_DFF_P_/CLK, the register nearest
-# the mean clock arrival of run revb1 (277.1 ps at slow, 165.2 ps at fast).
+# Port budgets count from the clock at u_config.coherence_curve[252]$_SDFFE_PP0P_/CLK, the register nearest
+# the mean clock arrival of run revb1 (268.9 ps at slow, 160.6 ps at fast).
 
 # Every port at half the shift period
-set_input_delay -clock clk -reference_pin [get_pins {u_steer.left_sine[2]$_DFF_P_/CLK}] -max 2500 [get_ports {fs_in_valid fs_in_last fs_in_data[*] fs_out_ready job_cmd_valid job_cmd_pair[*] job_done_ready scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_steer.left_sine[2]$_DFF_P_/CLK}] -min 0 [get_ports {fs_in_valid fs_in_last fs_in_data[*] fs_out_ready job_cmd_valid job_cmd_pair[*] job_done_ready scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_steer.left_sine[2]$_DFF_P_/CLK}] -max 2500 [all_outputs]
-set_output_delay -clock clk -reference_pin [get_pins {u_steer.left_sine[2]$_DFF_P_/CLK}] -min 0 [all_outputs]
+set_input_delay -clock clk -reference_pin [get_pins {u_config.coherence_curve[252]$_SDFFE_PP0P_/CLK}] -max 2500 [get_ports {fs_in_valid fs_in_last fs_in_data[*] fs_out_ready job_cmd_valid job_cmd_pair[*] job_done_ready scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_config.coherence_curve[252]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {fs_in_valid fs_in_last fs_in_data[*] fs_out_ready job_cmd_valid job_cmd_pair[*] job_done_ready scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_config.coherence_curve[252]$_SDFFE_PP0P_/CLK}] -max 2500 [all_outputs]
+set_output_delay -clock clk -reference_pin [get_pins {u_config.coherence_curve[252]$_SDFFE_PP0P_/CLK}] -min 0 [all_outputs]
 
 # Asynchronous inputs
 # rst_n and ref_tick are asynchronous to clk and each enters a two-flop synchronizer, so the path
