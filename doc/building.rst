@@ -18,7 +18,9 @@ Commands
     the whole flow of revision A to the routed database, DEF and GDS
 ``make revb``
     builds the revision B tree in ``build/revb/src`` from the patches in
-    ``eco/``; ``make -C build/revb/src finish RUN=revb`` routes it
+    ``eco/``; ``make -C build/revb/src finish RUN=revb`` routes it, and
+    ``make revb-test`` runs its model tests and its statistics, steering and
+    configuration unit tests
 ``make reva1``, ``make revb1``
     builds the trees of the metal-fix revisions A1 and B1 in
     ``build/reva1/src`` and ``build/revb1/src`` from the release 1.2 patches;
@@ -33,7 +35,9 @@ Commands
     A and B to GDS, their metal fixes A1 and B1, the views, a whole sign-off
     run of each, and the own checks on each final layout, ending with a
     summary of every verdict and of each step's peak memory; a step starts
-    only while its measured peak fits beside those going (``flow/memory.py``)
+    only while its measured peak fits beside those going (``flow/memory.py``).
+    ``SIGNOFF_REVISIONS=b,b1`` keeps the sign-off runs and own checks to the
+    revisions named, and the verdict is then partial
 ``make memory-selftest``
     the memory rule on this machine's ``/proc/meminfo`` and on smaller and
     unreadable figures
@@ -41,7 +45,9 @@ Commands
     after ``make signoff``: the trial tops of A1 and B1 in their trees, their
     own checks, self-tests and picture, a whole sign-off run of each, the flat
     port comparison and the buffer table with their self-tests, under the same
-    memory rule
+    memory rule. ``TRIAL_REVISIONS=b1`` builds one trial top, without the port
+    comparison's self-test, which spoils A1's view, and the verdict is then
+    partial
 ``make scan-check``, ``xprop-check``, ``targets-check``, ``pins-check``, ``views-check``
     the project's own checks beside sign-off, one at a time
 ``make check``, ``abstract-check``, ``abstract-selftest``
