@@ -325,13 +325,12 @@ Release 1.2 review
        both surrounds for the whole first hop of every pair (all 256 bins
        are flagged with ``cs = 0`` from a zero context), and in the
        transient case (floor 300, every flagged ``cs`` at or below 144) it
-       changes no bin. The requirement's wording allows either reading.
+       changes no bin.
      - serious
      - Release 1.4 takes the smaller of ``cs[coh]`` and the floor in B and
        B1: the requirement has a flagged bin's gains drop to the floor, and
        a drop never raises a gain, so the silent first hop under ``cs = 0``
-       is the intended result. Replacing ``cs`` by the floor, as releases
-       1.1 to 1.3 did, played such a hop at the floor's gain.
+       is the intended result.
      - The transient case's first hops of pairs 20 (every ``cs`` 0, floor
        376, surrounds silent) and 21 (every ``cs`` 1023, floor 100); the
        statistics and steering unit test; the model tests. All three failed
