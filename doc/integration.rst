@@ -90,10 +90,11 @@ models of each corner and the constraints of each mode are in
 
 Each figure below names the run that gave it:
 
-* sign-off A and sign-off B, the whole sign-off runs of revision A (run
-  ``main``) and revision B (run ``revb``) in release 1.1's clean clone at
-  commit 6c898c8, whose layouts are byte for byte those of the recorded runs
-  in the working checkout;
+* sign-off A, the whole sign-off run of revision A (run ``main``) in
+  release 1.1's clean clone at commit 6c898c8, whose layout is byte for byte
+  that of the recorded run in the working checkout;
+* sign-off B, the whole sign-off run of revision B (run ``revb``) as laid out
+  for release 1.4 (run record Surround floor of revision B (release 1.4));
 * clock report, ``flow/clock_report.tcl`` (``make clock-report``) on each
   revision's final layout, with the parasitics that its sign-off run
   extracted;
@@ -190,12 +191,12 @@ Layer  Use in the block                       Signal wire (mm),  Top over the bl
                                               sign-off A, B
 =====  =====================================  =================  ==================
 M1     cell pins, supply rails                0, 0               no
-M2     signals, supply rails                  102.3, 102.7       no
-M3     signals                                158.8, 157.9       no
-M4     signals, west pins, macro pins         128.5, 129.6       no
-M5     signals, north and south pins, straps  95.9, 94.5         no
-M6     signals, straps                        91.5, 96.2         no
-M7     signals, straps                        41.0, 42.3         no
+M2     signals, supply rails                  102.3, 106.0       no
+M3     signals                                158.8, 157.8       no
+M4     signals, west pins, macro pins         128.5, 132.6       no
+M5     signals, north and south pins, straps  95.9, 94.8         no
+M6     signals, straps                        91.5, 93.4         no
+M7     signals, straps                        41.0, 40.8         no
 M8     supply straps                          0, 0               no
 M9     supply pins                            0, 0               between the straps
 Pad    none                                                      yes
@@ -247,19 +248,19 @@ ps, from the clock report.
 =======  =========  ===================  ===================  ========  ========
 Corner   Sinks      A min, mean, max     B min, mean, max     A spread  B spread
 =======  =========  ===================  ===================  ========  ========
-slow     registers  263.5, 273.2, 283.0  268.9, 277.2, 286.9  19.6      18.0
-slow     macros     192.0, 195.2, 200.3  192.0, 196.7, 202.5  8.3       10.5
-typical  registers  195.0, 202.8, 210.2  197.1, 206.2, 214.6  15.2      17.5
-typical  macros     142.6, 145.4, 150.9  142.7, 146.6, 151.7  8.3       9.1
-fast     registers  155.8, 162.7, 169.8  155.6, 165.3, 173.0  14.0      17.4
-fast     macros     113.6, 116.5, 122.4  113.7, 117.6, 122.6  8.8       8.9
+slow     registers  263.5, 273.2, 283.0  260.4, 268.9, 280.2  19.6      19.8
+slow     macros     192.0, 195.2, 200.3  191.2, 193.8, 199.2  8.3       7.9
+typical  registers  195.0, 202.8, 210.2  192.3, 199.7, 208.4  15.2      16.1
+typical  macros     142.6, 145.4, 150.9  141.4, 144.2, 149.8  8.3       8.4
+fast     registers  155.8, 162.7, 169.8  153.3, 160.7, 168.6  14.0      15.3
+fast     macros     113.6, 116.5, 122.4  112.6, 115.4, 121.4  8.8       8.7
 =======  =========  ===================  ===================  ========  ========
 
 The register figures agree with sign-off's own to 0.1 ps (mean latency 273.3,
-202.8 and 162.7 ps in sign-off A, 277.2, 206.2 and 165.3 ps in sign-off B).
-In sign-off the 521 registers on port paths lie within 7.8 ps (A) and 6.1 ps
-(B) of the mean at every corner, and the clock slew at the register pins is
-at most 29.6 ps (A) and 29.7 ps (B).
+202.8 and 162.7 ps in sign-off A, 268.9, 199.7 and 160.6 ps in sign-off B).
+In sign-off the 521 registers on port paths in A (520 in B) lie within 7.8 ps
+(A) and 8.6 ps (B) of the mean at every corner, and the clock slew at the
+register pins is at most 29.6 ps (A) and 26.6 ps (B).
 
 Port budgets
 ------------
@@ -304,7 +305,7 @@ load on every output     4 fF
 ``scan_en``              held at 0 in func and at 1 in shift
 =======================  ======================================================
 
-``ref_tick`` meets its bound with 822 ps to spare in sign-off A and 781 ps in
+``ref_tick`` meets its bound with 822 ps to spare in sign-off A and 818 ps in
 B, as the worst path of mode ``shift`` at the slow corner. Sign-off does not
 report the margin of ``rst_n`` on its own.
 
@@ -330,8 +331,8 @@ its own grid from the bumps down to those crossings.
 ====  ==============  ==============  ===============
 Rail  Sign-off A      Sign-off B      Left to the top
 ====  ==============  ==============  ===============
-VDD   9.45 mV, 1.35%  9.39 mV, 1.34%  11.55 mV, 1.65%
-VSS   9.36 mV, 1.34%  9.29 mV, 1.33%  11.64 mV, 1.66%
+VDD   9.45 mV, 1.35%  9.23 mV, 1.32%  11.55 mV, 1.65%
+VSS   9.36 mV, 1.34%  9.13 mV, 1.30%  11.64 mV, 1.66%
 ====  ==============  ==============  ===============
 
 The worst point of both rails lies at the register file ``u_fft.u_ws0``
@@ -346,11 +347,11 @@ the crossings.
 ==============================  ==========  ==========
 Power at the workload (mW, TT)  Sign-off A  Sign-off B
 ==============================  ==========  ==========
-clock network                   6.3         5.9
-registers                       15.6        15.6
-logic                           9.8         9.8
+clock network                   6.3         6.3
+registers                       15.6        15.4
+logic                           9.8         10.0
 macros                          124.9       124.9
-total                           156.6       156.2
+total                           156.6       156.6
 leakage, included above         1.9         1.9
 ==============================  ==========  ==========
 
@@ -404,7 +405,7 @@ check (``make check``, in CI too) holds the count, the contents of each
 cluster, a driver on every spare input, the flop's hold loop, and that every
 register lies within 20 um of a cluster's centre, in a straight line from the
 register's centre to the centre of the box around the cluster's cells. The
-farthest register lies 18.69 um from a cluster in revision A and 18.75 um in
+farthest register lies 18.69 um from a cluster in revision A and 19.07 um in
 B. The clusters sit at the same places in both revisions.
 
 .. Generated by flow/spare_table.py from build/flow/main/8_finish.def
@@ -517,7 +518,7 @@ release 1.2 below does.
 The 656 spare cells take 69.3 um2, 0.50% of the scan netlist's cells. The
 utilization figure keeps its definition (the scan netlist's cell area before
 placement repair over the 28,210 um2 of core outside the macros) and does not
-count the spares: 48.97% in revision A and 49.04% in B, or 49.22% and 49.29%
+count the spares: 48.97% in revision A and 49.09% in B, or 49.22% and 49.33%
 with them (floorplan check of each revision's final run).
 
 Trial top
@@ -527,8 +528,9 @@ We built a trial top around A1 and around B1 to put these notes to use before
 a chip team does. It holds the block as released (its abstract, timing views
 and GDS), one stand-in buffer beside every pin, a 64-bit feedthrough over the
 block on M9, Pad straps that feed the block through V9, and nothing else.
-Both tops were routed with no router violation, and the run record Trial top
-gives every figure below.
+Both tops were routed with no router violation. The run record Trial top
+gives A1's figures below, and B1's top, rebuilt on release 1.4's views, is in
+the run record Surround floor of revision B (release 1.4).
 
 ==============================  ==============================================
 Item                            What the trial showed
@@ -547,7 +549,7 @@ V9 from Pad                     157 arrays on the block's straps, 80 of
                                 ``VDD`` and 77 of ``VSS``, every crossing of
                                 a Pad strap with a strap of its net
 Drop, top's share               0.92% (``VDD``) and 1.22% (``VSS``) in A1,
-                                0.94% and 1.22% in B1, with the Pad straps fed
+                                0.92% and 1.23% in B1, with the Pad straps fed
                                 as below
 Port timing                     flat and view-based slack within 0.56 ps at
                                 every port, corner and mode
@@ -594,12 +596,14 @@ B1 they now wait for a reset of 8 cycles.
 Metal fix of release 1.2
 ------------------------
 
-Revisions A1 and B1 are revisions A and B of release 1.1 with one metal-only
-change, which lengthens the unit of the completion stamp's cycle field from
-64 to 256 cycles and raises the capability word's version field from 1 to 3.
-Cells, their places, the fill and every layer below M1 are those of release
-1.1, so a top built on A or B takes A1 or B1 without a change of floorplan,
-and the pins, abstract and clock tree are the same.
+Revision A1 is revision A of release 1.1 and B1 is revision B of release
+1.4, each with one metal-only change, which lengthens the unit of the
+completion stamp's cycle field from 64 to 256 cycles and raises the
+capability word's version field from 1 to 3. Cells, their places, the fill
+and every layer below M1 are those of the base layout, so a top built on A or
+B takes A1 or B1 without a change of floorplan, and the pins, abstract and
+clock tree are the same. Every revision has the same outline, pins and
+abstract.
 
 With the 256-cycle unit the field reads ``floor(n / 256)`` for a job finishing
 ``n`` cycles after the tick's rising edge was taken, up to 0xFFFF, which it
@@ -638,7 +642,7 @@ A1        chain 0, after                       chain 1, after
                                                through ``spare_00_buf0``
 B1        chain 1, after                       chain 0, after
           ``u_fft...u_lane.multiplicand_sum    ``u_jobctl.job_cmd_ready``
-          [4]``, through ``spare_01_buf0``
+          [12]``, through ``spare_01_buf0``
 ========  ===================================  ===================================
 
 Chains 0 and 1 then hold 957 flops, like chains 7 and 15. A scan insertion
@@ -650,8 +654,7 @@ Cluster    Used in A1                           Used in B1
 =========  ===================================  ===================================
 spare_00   flop, hold, nor1, xor2, ao22, buf0   flop, hold, nor1, xor2, ao22
 spare_01   flop, hold, nor1, ao22, xor2         flop, hold, nor1, ao22, xor2, buf0
-spare_11   ao22 (bit 9 as an OR)                nand1 (bit 9 from the inverted
-                                                terms)
+spare_11   ao22 (bit 9 as an OR)                ao22 (bit 9 as an OR)
 =========  ===================================  ===================================
 
 That is eight gates and two flops in each revision, the plan's estimate of
@@ -675,7 +678,7 @@ Caveats
 * DRC ran the flow's deck on the windows that sign-off samples, 79 of the
   die's 391 windows of 10 um (a fifth, drawn by its seed), in both revisions.
   Markers in rules that stock blocks break too (80,732 in 15 rules in A,
-  80,911 in 14 in B, most of them via enclosure rules such as
+  80,446 in 14 in B, most of them via enclosure rules such as
   ``V7.M8.AUX.2`` at the grid's M7 to M8 vias) were not judged. The rest of the die and the macros'
   insides were not checked.
 * The IR drop is static, with ideal supplies at the feed points that section

@@ -194,8 +194,8 @@ Weaknesses
 Release 1.2: completion stamp
 =============================
 
-Revisions A1 and B1 are metal-only changes of the release 1.1 layouts of A and
-B. Their sources are copies of A's and B's trees with the stamp patches
+Revisions A1 and B1 are metal-only changes of the routed layouts of A (release
+1.1's) and B (release 1.4's). Their sources are copies of A's and B's trees with the stamp patches
 applied. A 2-bit prescaler, ``cycle_prescale``, clears with the cycle counter
 on reset and on the tick edge and lets the counter advance once in four
 cycles. The stamp unit becomes 256 cycles, so the field saturates 16,776,960

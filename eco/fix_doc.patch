@@ -59,12 +59,12 @@
 +=======  ====================  ==========  ==============================
 +Version  Revisions             Unit        Field saturates after
 +=======  ====================  ==========  ==============================
-+1        A and B, release 1.1  64 cycles   4,194,240 cycles (3.73 ms)
++1        A and B               64 cycles   4,194,240 cycles (3.73 ms)
 +3        A1 and B1             256 cycles  16,776,960 cycles (14.9 ms)
 +=======  ====================  ==========  ==============================
 +
-+Revisions A1 and B1 are metal-only changes of the release 1.1 layouts of A
-+and B, and they read version 3. Version 2 is not used, because 3 needs only
++Revisions A1 and B1 are metal-only changes of the routed layouts of A and B,
++and they read version 3. Version 2 is not used, because 3 needs only
 +one more bit set in the routed read-back logic (bit 9).
 +
  Unit interfaces
@@ -101,14 +101,13 @@
  0x101        error counter (RO)      0             15:0, saturating
  0x102        hop shift ``a``         2             3:0
  0x103        cross-bin shift ``b``   2             2:0
-@@ -261,6 +261,11 @@
+@@ -261,6 +261,10 @@
  0x140-0x14F  coherence curve 0-15    formula       ``cf`` 9:0, ``cs`` 19:10
  ===========  ======================  ============  ===================================
  
 +The version field gives the unit of the stamp's cycle part
-+(``job_done_stamp[15:0]``): 64 cycles in version 1 (revisions A and B of
-+release 1.1) and 256 cycles in version 3 (revisions A1 and B1). Version 2 is
-+not used.
++(``job_done_stamp[15:0]``): 64 cycles in version 1 (revisions A and B) and
++256 cycles in version 3 (revisions A1 and B1). Version 2 is not used.
 +
  Reset values of the curves: ``pl[i] = min(1023, 64 i)``,
  ``pr[i] = min(1023, 64 (31 - i))``, ``pc[i] = max(0, 1023 - 128 |i - 16|)``,
