@@ -16,19 +16,19 @@ upmixer-a,timed_endpoints,63744
 upmixer-a,wire_length_um,617991
 upmixer-b,bench_butterfly_lanes,2
 upmixer-b,bench_pair_hop_cycles,5295
-upmixer-b,cell_area_um2,14661.3
+upmixer-b,cell_area_um2,14662.1
 upmixer-b,core_area_um2,35021.4
 upmixer-b,die_area_um2,36679.8
 upmixer-b,excepted_endpoints,8
 upmixer-b,exceptions,6
-upmixer-b,hold_slack_ns,0.006196
+upmixer-b,hold_slack_ns,0.005348
 upmixer-b,max_delays_ns,0.888
 upmixer-b,period_ns,0.888
-upmixer-b,power_mw,156.177
-upmixer-b,setup_slack_ns,0.024857
-upmixer-b,synth_cells,90975
+upmixer-b,power_mw,156.595
+upmixer-b,setup_slack_ns,0.025981
+upmixer-b,synth_cells,91403
 upmixer-b,timed_endpoints,63942
-upmixer-b,wire_length_um,623244
+upmixer-b,wire_length_um,625405
 upmixer-a1,bench_butterfly_lanes,2
 upmixer-a1,bench_pair_hop_cycles,5295
 upmixer-a1,cell_area_um2,14659.7
@@ -46,19 +46,19 @@ upmixer-a1,timed_endpoints,63744
 upmixer-a1,wire_length_um,618225
 upmixer-b1,bench_butterfly_lanes,2
 upmixer-b1,bench_pair_hop_cycles,5295
-upmixer-b1,cell_area_um2,14661.3
+upmixer-b1,cell_area_um2,14662.1
 upmixer-b1,core_area_um2,35021.4
 upmixer-b1,die_area_um2,36679.8
 upmixer-b1,excepted_endpoints,8
 upmixer-b1,exceptions,6
-upmixer-b1,hold_slack_ns,0.006196
+upmixer-b1,hold_slack_ns,0.005348
 upmixer-b1,max_delays_ns,0.888
 upmixer-b1,period_ns,0.888
-upmixer-b1,power_mw,156.181
-upmixer-b1,setup_slack_ns,0.024857
-upmixer-b1,synth_cells,91406
+upmixer-b1,power_mw,156.6
+upmixer-b1,setup_slack_ns,0.007968
+upmixer-b1,synth_cells,90677
 upmixer-b1,timed_endpoints,63942
-upmixer-b1,wire_length_um,623508
+upmixer-b1,wire_length_um,625640
 trialtop-a1,bench_butterfly_lanes,2
 trialtop-a1,bench_pair_hop_cycles,5295
 trialtop-a1,cell_area_um2,35.0212
