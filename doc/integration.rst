@@ -551,7 +551,7 @@ V9 from Pad                     157 arrays on the block's straps, 80 of
 Drop, top's share               0.92% (``VDD``) and 1.22% (``VSS``) in A1,
                                 0.92% and 1.23% in B1, with the Pad straps fed
                                 as below
-Port timing                     flat and view-based slack within 0.56 ps at
+Port timing                     flat and view-based slack within 0.55 ps at
                                 every port, corner and mode
 ==============================  ==============================================
 

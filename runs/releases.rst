@@ -54,7 +54,10 @@ Release 1.1 from a clean clone), and so does release 1.1 (run record
 Release 1.2 from a clean clone). Release 1.3 rebuilt release 1.2's layouts
 of all four revisions byte for byte (run record Release 1.3 run from a
 clean clone). A and B there are release 1.1's layouts, rebuilt from the
-frozen sources, and A1 and B1 their metal fixes.
+frozen sources, and A1 and B1 their metal fixes. Release 1.4 lays B out
+again from its mended patch and makes B1 on that layout. In the same build
+A's and A1's views came out byte for byte as committed, and A's stage
+reports gave release 1.3's figures.
 
 Releases 1.1 to 1.3 in brief
 ============================

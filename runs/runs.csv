@@ -30,3 +30,6 @@ tt-a1-3,"trial top of A1 as tt-b1-3, on the release run's A1 block run and GDS",
 1.3-b1,revision B1 in release 1.3's clean clone (as 1.3-a1),metal fix,90663,15347,,221.3x158.2,49.0,,,,,17.0,6.5,24.9,6.2,,0,release-1.3.rst,PASS
 tt-a1-4,trial top of A1 in release 1.3's clean clone (make trial-top),finish,0,0,35.0,243.0x179.8,,,,,,,,33.9,25.4,0,0,release-1.3.rst,OPEN (ir: tool row)
 tt-b1-4,trial top of B1 in release 1.3's clean clone (make trial-top),finish,0,0,35.0,243.0x179.8,,,,,,,,34.9,24.8,0,0,release-1.3.rst,OPEN (ir: tool row)
+1.4-b,revision B laid out again with the surround floor mended (release 1.4; working build),finish,91058,15347,,221.3x158.2,49.1,2.3,0,8.1,5.7,21.0,5.4,26.0,5.3,8,0,revb-floor.rst,PASS
+1.4-b1,revision B1: the stamp's metal fix on release 1.4's B (working build),metal fix,90358,15349,,221.3x158.2,49.1,,,,,-1.4,5.4,8.0,5.3,,0,revb-floor.rst,PASS
+tt-b1-5,trial top of B1 on release 1.4's views (make trial-top TRIAL_REVISIONS=b1; working build),finish,0,0,35.0,243.0x179.8,,,,,,,,33.7,25.2,0,0,revb-floor.rst,OPEN (ir: tool row)

@@ -9,13 +9,13 @@ center, left, right and two decorrelated surrounds, and returns 256 samples of
 each channel with the updated context. It is one flat ASAP7 block at
 1.125 GHz with 14 SRAM macros. Revision A is the base design and revision B
 adds transient-aware smoothing in the same outline and pins. Revisions A1 and
-B1 (release 1.2) are metal-only fixes of A and B that lengthen the completion
-stamp's unit to 256 cycles, so that a whole hop fits in it at every supported
-rate (32 to 96 kHz).
+B1 are metal-only fixes of A and B that lengthen the completion stamp's unit
+to 256 cycles, so that a whole hop fits in it at every supported rate (32 to
+96 kHz).
 
 ![Revision A, placed](doc/floorplan.png)
 
-Revision A placed (release 1.1's layout, unchanged since), routing hidden:
+Revision A placed, routing hidden:
 frame store and window memory at the west edge, eight register files in two
 columns around the lane channel, context and statistics memories by the
 steering channel, tail memory at the east edge; link pins north, job pins
@@ -23,63 +23,66 @@ west, clock, reset, tick and scan south.
 
 ## Targets and results
 
-Figures from release 1.3's run, `make signoff` on a fresh clone of commit
-6d77bb1 (run record Release 1.3 run from a clean clone). Limits are locked in
-`signoff/upmixer.limits.toml`; the drop budget of 1.5% is the project's goal
-in `signoff/upmixer.toml`.
+A and A1: release 1.3's `make signoff` on a fresh clone of 6d77bb1 (run
+record Release 1.3 run from a clean clone). B and B1: release 1.4's runs
+(run record Surround floor of revision B (release 1.4)). Limits:
+`signoff/upmixer.limits.toml`; the 1.5% drop budget is the project's goal in
+`signoff/upmixer.toml`.
 
 | Target | Limit | A | B | A1 | B1 |
 |---|---|---|---|---|---|
-| Clock, func, SS 0.63 V 100 C, 5% OCV | 1.125 GHz (888 ps) | setup +33.0 ps | +24.9 ps | +33.0 ps | +24.9 ps |
-| Hold, SS and FF, both modes | 0 ps or better | +7.2 ps | +6.2 ps | +7.2 ps | +6.2 ps |
+| Clock, func, SS 0.63 V 100 C, 5% OCV | 1.125 GHz (888 ps) | setup +33.0 ps | +26.0 ps | +33.0 ps | +8.0 ps |
+| Hold, SS and FF, both modes | 0 ps or better | +7.2 ps | +5.3 ps | +7.2 ps | +5.3 ps |
 | Scan shift | 200 MHz | met | met | met | met |
 | Pair-hop cycles, workload, two lanes | 5,500 | 5,295 | 5,295 | 5,295 | 5,295 |
-| Port budgets (`fs_*` 580, `job_*` 400 ps) | as locked | met, skew 7.8 ps | met, 6.1 ps | met, 7.8 ps | met, 6.1 ps |
-| Static drop, Pad straps 21.6 um apart | block 1.5% of 3% a rail | 1.35% VDD, 1.34% VSS | 1.34%, 1.33% | 1.35%, 1.34% | 1.34%, 1.33% |
-| Drop left to the top | 1.5% a rail | 1.65%, 1.66% | 1.66%, 1.67% | 1.65%, 1.66% | 1.66%, 1.67% |
+| Port budgets (`fs_*` 580, `job_*` 400 ps) | as locked | met, skew 7.8 ps | met, 8.6 ps | met, 7.8 ps | met, 8.6 ps |
+| Static drop, Pad straps 21.6 um apart | block 1.5% of 3% a rail | 1.35% VDD, 1.34% VSS | 1.32%, 1.30% | 1.35%, 1.34% | 1.32%, 1.30% |
+| Drop left to the top | 1.5% a rail | 1.65%, 1.66% | 1.68%, 1.70% | 1.65%, 1.66% | 1.68%, 1.70% |
 | Stamp range | a hop at every rate (8.0 ms at 32 kHz) | 3.73 ms (erratum) | 3.73 ms (erratum) | 14.9 ms | 14.9 ms |
 | Capability word | version gives stamp unit | 0x0000012A | 0x0000012B | 0x0000032A | 0x0000032B |
-| Metal-only change | no cell added, removed, resized, moved | | | none; 21 nets, M2-M7, V1-V6 | none; 22 nets, same masks |
-| Spare cells | about 36-40 clusters, registers within about 20 um | 41 of 16 cells, 18.69 um | 41, 18.75 um | 8 gates, 2 flops used, 3 clusters | 8 gates, 2 flops, 3 clusters |
+| Metal-only change | no cell added, removed, resized, moved | | | none; 21 nets, M2-M7, V1-V6 | none; 21 nets, same masks |
+| Spare cells | about 36-40 clusters, registers within about 20 um | 41 of 16 cells, 18.69 um | 41, 19.07 um | 8 gates, 2 flops used, 3 clusters | 8 gates, 2 flops, 3 clusters |
 | Abstract | M1-M8 blocked, M9 open between straps | passed | passed | passed | passed |
-| SLVT share of cells | 28% | 7.9% | 8.3% | 7.9% | 8.3% |
+| SLVT share of cells | 28% | 7.9% | 9.0% | 7.9% | 9.0% |
 | Routing layers | M1 to M7 | M2-M7 | M2-M7 | M2-M7 | M2-M7 |
-| Utilization, scan netlist, no spares | 49% at freeze, near 53% for B | 48.97% (49.22% with spares) | 49.04% (49.29%) | as A | as B |
+| Utilization, scan netlist, no spares | 49% at freeze, near 53% for B | 48.97% (49.22% with spares) | 49.09% (49.33%) | as A | as B |
 | Die area, fixed at freeze | 36,680 um2 | 36,679.75 um2, 225.666 x 162.540 um, 1.39:1 | same | same | same |
 | Pins against A, signal and supply | equal | reference | 352 and 2 equal | equal | equal |
-| Synthesized cells | 47,000 estimated, 141,000 allowed | 91,230 | 90,975 | 91,135 (patched RTL) | 91,406 |
+| Synthesized cells | 47,000 estimated, 141,000 allowed | 91,230 | 91,403 | 91,135 (patched RTL) | 90,677 |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| Coverage, lines, branches | 90% | 98.3%, 96.6% | 98.5%, 96.7% | 98.3%, 96.8% | 98.5%, 97.0% |
+| Coverage, lines, branches | 90% | 98.3%, 96.6% | 98.6%, 97.0% | 98.3%, 96.8% | 98.6%, 97.2% |
 | Mutants caught, all, control | 85%, 70% | 90%, 90% | 90%, 90% | 90%, 90% | 90%, 90% |
-| Views against flat timing, every port | 2 ps | 0.60 ps | 0.62 ps | 0.60 ps | 0.62 ps |
-| Power at the workload, TT | | 156.6 mW | 156.2 mW | 156.6 mW | 156.2 mW |
+| Views against flat timing, every port | 2 ps | 0.60 ps | 0.60 ps | 0.60 ps | 0.60 ps |
+| Power at the workload, TT | | 156.6 mW | 156.6 mW | 156.6 mW | 156.6 mW |
 
-The timing figures' paths are in the run record Worst paths of the release
-1.2 layouts.
+Worst paths: run record Worst paths of the release 1.2 layouts (A, A1) and
+the release 1.4 record (B, B1).
 
 ## Status
 
-Release 1.3 (commit 6d77bb1) is signed off: views on sign-off's extraction,
-A1's and B1's RTL checks after reset, layouts as 1.2's byte for byte. Its
-run on a fresh clone (run record Release 1.3 run from a clean clone):
+Release 1.4 mends B's surround floor: a flagged bin takes
+the smaller of `cs[coh]` and the floor. B was laid out again in A's outline
+and pins, B1 is its metal fix, A and A1 are release 1.3's (run record
+Surround floor of revision B (release 1.4)):
 
 ```
-make signoff THREADS=12 SIGNOFF_JOBS=4   BLOCK PASS: 43 of 43 steps passed (254 min)
-  SIGNOFF PASS upmixer-a: 30 passed; not applicable: frozen, antenna, levels, faults
+make signoff SIGNOFF_REVISIONS=b,b1 THREADS=12   BLOCK PARTIAL: 27 of 27 steps passed (164 min)
   SIGNOFF PASS upmixer-b: 31 passed; not applicable: antenna, levels, faults
-  SIGNOFF PASS upmixer-a1: 31 passed; not applicable: antenna, levels, faults
   SIGNOFF PASS upmixer-b1: 31 passed; not applicable: antenna, levels, faults
-make trial-top THREADS=6                 TRIAL PASS: 13 of 13 steps passed (31 min)
+make trial-top TRIAL_REVISIONS=b1 THREADS=6     TRIAL PARTIAL: 6 of 6 steps passed (39 min)
 ```
 
-CI passed on a fresh clone of 6d77bb1. Erratum of release 1.1: A's and B's
-stamp saturates 3.73 ms after the tick, so a job late in a 48 or 44.1 kHz hop
-reads 0xFFFF (interface, section Erratum of release 1.1).
+Release 1.3 (6d77bb1, fresh clone): BLOCK PASS 43 of 43, SIGNOFF PASS
+upmixer-a (30 passed) and upmixer-a1 (31), TRIAL PASS 13 of 13. CI passed on
+a fresh clone of 0e4260a. Erratum of release 1.1: A's and B's stamp
+saturates 3.73 ms after the tick, so a job late in a 48 or 44.1 kHz hop reads
+0xFFFF (interface, section Erratum of release 1.1).
 
 ## Trial top
 
 `make trial-top` puts A1 and B1 into a trial top (run record Trial top).
-Release 1.3's run:
+A1's is release 1.3's, B1's rebuilt (run record Surround floor of
+revision B (release 1.4), section Trial top of B1).
 
 ```
 SIGNOFF OPEN trialtop-a1 (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, rebuilt
@@ -87,15 +90,15 @@ SIGNOFF OPEN trialtop-b1 (not signed off): 30 passed; open: ir; not applicable: 
 ```
 
 Open is a `tool:` row of `signoff/pending`: sign-off draws the block's
-current at one node, VDD 5.14% (A1) and 5.13% (B1) against 1.5%. The own
+current at one node, VDD 5.14% in both against 1.5%. The own
 check `flow/trialtop/top_drop.py` stands in: 0.92% VDD, 1.22% VSS (A1),
-0.94%, 1.22% (B1). Flat and view-based port slack agree to 0.50 ps (A1) and
-0.56 ps (B1), limit 2 ps (run record Trial top, section Release 1.3).
+0.92%, 1.23% (B1). Flat and view-based port slack agree to 0.50 ps (A1) and
+0.55 ps (B1), limit 2 ps.
 
 ## Open items
 
 * 91,230 cells against 47,000 estimated (`cell_estimate` in `signoff/pending`; specification, section Size).
-* B's utilization 49.04%, not about 53% (`revb_utilization` in `signoff/pending`).
+* B's utilization 49.09%, not about 53% (`revb_utilization` in `signoff/pending`).
 * Macros' typical views only, 10% derate; LVS to cell pins; DRC on sampled windows (Integration notes, section Caveats).
 * Sign-off's top drop, VDD 5.14%: the `tool:` row of `signoff/pending`.
 * Stand-in buffer 40-45 ps at SS against 30 ps, 220 of 351 ports in A1 (run record Trial top, section Stand-in buffers).
@@ -104,15 +107,13 @@ check `flow/trialtop/top_drop.py` stands in: 0.92% VDD, 1.22% VSS (A1),
 * A's and B's RTL checks judge before reset, sources frozen (run record Trial top, section Faults found in the hand-off).
 * Feed phase from a 2.7 um scan, before spares: run record Supply grid for the top's feed (grid, main), section Not checked.
 * Five mutants survive within the bars (Own verification checks, section Surviving mutants).
-* The bench's stamp check stays within short hops (Top-level testbench, section Weaknesses).
-* The bench's other weaknesses (Top-level testbench, section Weaknesses) and the views' (Hand-off views, section Timing views).
+* The bench's weaknesses, its stamp check within short hops among them (Top-level testbench, section Weaknesses), and the views' (Hand-off views, section Timing views).
 
 ## Releases
 
-Release points are in `runs/releases.csv`, since tags do not travel with a
-clone; `make tags` recreates them. Revision A, 1.0 and 1.1 rebuild from
-their commits unchanged, and 1.3 rebuilt 1.2's layouts (run record Release
-points and revision A from its tag, section Rebuilds).
+Release points are in `runs/releases.csv`; `make tags` recreates the tags.
+Rebuilds of earlier releases: run record Release points and revision A from
+its tag, section Rebuilds.
 
 | Tag | Commit | Release |
 |---|---|---|
