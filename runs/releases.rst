@@ -42,6 +42,12 @@ rev-b    4858c95   revision B signed off in revision A's outline
                    trial tops open only on the ``tool:`` row, from one
                    ``make signoff`` and one ``make trial-top`` on a clean
                    clone (run record Release 1.3 run from a clean clone)
+1.4      8ee64f3   release 1.4, revision B's surround floor mended (a
+                   flagged bin takes the smaller of ``cs[coh]`` and the
+                   floor): B laid out again in A's outline and pins, B1
+                   its metal fix, both SIGNOFF PASS with their views and
+                   B1's trial top rebuilt; A and A1 are release 1.3's (run
+                   record Surround floor of revision B (release 1.4))
 =======  ========  =====================================================
 
 Rebuilds

@@ -15,11 +15,10 @@ to 256 cycles, so that a whole hop fits in it at every supported rate (32 to
 
 ![Revision A, placed](doc/floorplan.png)
 
-Revision A placed, routing hidden:
-frame store and window memory at the west edge, eight register files in two
-columns around the lane channel, context and statistics memories by the
-steering channel, tail memory at the east edge; link pins north, job pins
-west, clock, reset, tick and scan south.
+Revision A placed, routing hidden: frame store and window memory at the west
+edge, eight register files in two columns around the lane channel, context
+and statistics memories by the steering channel, tail memory at the east
+edge; link pins north, job pins west, clock, reset, tick and scan south.
 
 ## Targets and results
 
@@ -60,10 +59,10 @@ the release 1.4 record (B, B1).
 
 ## Status
 
-Release 1.4 mends B's surround floor: a flagged bin takes
-the smaller of `cs[coh]` and the floor. B was laid out again in A's outline
-and pins, B1 is its metal fix, A and A1 are release 1.3's (run record
-Surround floor of revision B (release 1.4)):
+Release 1.4 (8ee64f3) mends B's surround floor: a flagged bin takes the
+smaller of `cs[coh]` and the floor. B was laid out again in A's outline and
+pins, B1 is its metal fix, A and A1 are release 1.3's (run record Surround
+floor of revision B (release 1.4)):
 
 ```
 make signoff SIGNOFF_REVISIONS=b,b1 THREADS=12   BLOCK PARTIAL: 27 of 27 steps passed (164 min)
@@ -74,7 +73,7 @@ make trial-top TRIAL_REVISIONS=b1 THREADS=6     TRIAL PARTIAL: 6 of 6 steps pass
 
 Release 1.3 (6d77bb1, fresh clone): BLOCK PASS 43 of 43, SIGNOFF PASS
 upmixer-a (30 passed) and upmixer-a1 (31), TRIAL PASS 13 of 13. CI passed on
-a fresh clone of 0e4260a. Erratum of release 1.1: A's and B's stamp
+a fresh clone of 8ee64f3. Erratum of release 1.1: A's and B's stamp
 saturates 3.73 ms after the tick, so a job late in a 48 or 44.1 kHz hop reads
 0xFFFF (interface, section Erratum of release 1.1).
 
@@ -90,10 +89,10 @@ SIGNOFF OPEN trialtop-b1 (not signed off): 30 passed; open: ir; not applicable: 
 ```
 
 Open is a `tool:` row of `signoff/pending`: sign-off draws the block's
-current at one node, VDD 5.14% in both against 1.5%. The own
-check `flow/trialtop/top_drop.py` stands in: 0.92% VDD, 1.22% VSS (A1),
-0.92%, 1.23% (B1). Flat and view-based port slack agree to 0.50 ps (A1) and
-0.55 ps (B1), limit 2 ps.
+current at one node, VDD 5.14% in both against 1.5%. The own check
+`flow/trialtop/top_drop.py` stands in: 0.92% VDD, 1.22% VSS (A1), 0.92%,
+1.23% (B1). Flat and view-based port slack agree to 0.50 ps (A1) and 0.55 ps
+(B1), limit 2 ps.
 
 ## Open items
 
@@ -123,6 +122,7 @@ its tag, section Rebuilds.
 | `1.1` | 6c898c8 | base layers for a top: drop at its feed, spare cells, M9 open |
 | `1.2` | 7ac71f1 | metal-only fix of the stamp's range (A1, B1) |
 | `1.3` | 6d77bb1 | the trial top's mends; four revisions SIGNOFF PASS |
+| `1.4` | 8ee64f3 | B's surround floor mended; B, B1 signed off again |
 
 ## Building and testing
 
