@@ -271,14 +271,13 @@ value: it must be written after power-up before the first job.
 Erratum of release 1.1
 ======================
 
-In revisions A and B (capability version field 1: A of release 1.1, and B of
-release 1.1 and of release 1.4, which mended its surround floor) the cycle
-field of ``job_done_stamp`` counts units of 64 cycles, and its counter
-saturates 4,194,303 cycles (3.73 ms) after the tick, where the field reads
-0xFFFF. A hop is 256 samples, so at 96 kHz the field covers the whole hop, but
-at 48 kHz and 44.1 kHz a job that finishes in the last part of a hop (after
-70% and 64% of it) reads 0xFFFF. Revisions A1 and B1 count units of 256
-cycles and read version field 3.
+In revisions A and B (capability version field 1) the cycle field of
+``job_done_stamp`` counts units of 64 cycles, and its counter saturates
+4,194,303 cycles (3.73 ms) after the tick, where the field reads 0xFFFF. A hop
+is 256 samples, so at 96 kHz the field covers the whole hop, but at 48 kHz and
+44.1 kHz a job that finishes in the last part of a hop (after 70% and 64% of
+it) reads 0xFFFF. Revisions A1 and B1 count units of 256 cycles and read
+version field 3.
 
 =========  ========  ===================  ====================
 Rate       Hop (ms)  Hop in units of 64   Hop in units of 256

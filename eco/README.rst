@@ -195,14 +195,14 @@ Release 1.2: completion stamp
 =============================
 
 Revisions A1 and B1 are metal-only changes of the routed layouts of A (release
-1.1's) and B (release 1.4's). Their sources are copies of A's and B's trees with the stamp patches
-applied. A 2-bit prescaler, ``cycle_prescale``, clears with the cycle counter
-on reset and on the tick edge and lets the counter advance once in four
-cycles. The stamp unit becomes 256 cycles, so the field saturates 16,776,960
-cycles (14.9 ms) after the tick instead of 4,194,240 (3.73 ms), and a whole
-hop at 32 kHz fits. The capability word reads version 3. The specification
-(section Completion stamp) gives the field's exact value and the supported
-rates.
+1.1's) and B (release 1.4's). Their sources are copies of A's and B's trees
+with the stamp patches applied. A 2-bit prescaler, ``cycle_prescale``, clears
+with the cycle counter on reset and on the tick edge and lets the counter
+advance once in four cycles. The stamp unit becomes 256 cycles, so the field
+saturates 16,776,960 cycles (14.9 ms) after the tick instead of 4,194,240
+(3.73 ms), and a whole hop at 32 kHz fits. The capability word reads version
+3. The specification (section Completion stamp) gives the field's exact value
+and the supported rates.
 
 Files
 -----

@@ -172,6 +172,50 @@ SLVT share 9.0%, aspect ratio 1.388, views against flat timing within
 0.60 ps, floorplan (181 and 184 items), abstract, pins equal to A's, and B1's
 masks (``MASKS PASS``, M2 to M7 and V1 to V6 changed).
 
+B1's check lines, the last block run (``build/signoff_block/signoff-b1.log``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 118 s
+    PASS  size         2 of 2 items passed, 130 s
+    PASS  structure    6 of 6 items passed, 152 s
+    PASS  grid         7 of 7 items passed, 160 s
+    PASS  design       14 of 14 items passed, 223 s
+    PASS  frozen       6 of 6 items passed, 565 s
+    PASS  equiv        6 of 6 items passed, 806 s
+    PASS  lvs          7 of 7 items passed, 868 s
+    PASS  crossings    4 of 4 items passed, 1289 s
+    PASS  coverage     3 of 3 items passed, 1447 s
+    PASS  electrical   13 of 13 items passed, 1799 s
+    PASS  parasitics   3 of 3 items passed, 1802 s
+    PASS  slack        36 of 36 items passed, 1808 s
+    PASS  corners      11 of 11 items passed, 1810 s
+    PASS  rtl          7 of 7 items passed, 1888 s
+    PASS  bench        15 of 15 items passed, 2089 s
+    PASS  power        3 of 3 items passed, 2584 s
+    PASS  routing      5 of 5 items passed, 2628 s
+    PASS  exceptions   3 of 3 items passed, 2764 s
+    PASS  constrained  19 of 19 items passed, 2765 s
+    PASS  clocks       10 of 10 items passed, 2765 s
+    PASS  sdc          22 of 22 items passed, 2766 s
+    PASS  ir           2 of 2 items passed, 2880 s
+    PASS  macros       19 of 19 items passed, 3212 s
+    PASS  gatesim      24 of 24 items passed, 4218 s
+    PASS  drc          3 of 3 items passed, 4648 s
+    PASS  mutants      2 of 2 items passed, 4838 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS upmixer-b1: 31 passed; not applicable: antenna, levels, faults
+
+The B column of the clock table in the integration notes comes from ``make
+clock-report RUN=revb`` in the revision B tree on the views' extraction
+(``build/views/revision_b/extracted.spef``, sign-off's extraction run by
+``make views``); its mean register latency, 268.9 ps at SS, agrees with
+sign-off B's 268.9 ps.
+
 =============================================  ==============  ==============  ==============
 Figure (sign-off)                              B, release 1.3  B, release 1.4  B1, release 1.4
 =============================================  ==============  ==============  ==============
